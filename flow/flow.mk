@@ -108,7 +108,7 @@ groute-%: cts-%
 
 route-%: groute-%
 	$(STAGE) $(BUILD_ROOT)/$*/route.sha \
-	  "$(BUILD_ROOT)/$*/6_1_groute.odb $(FLOW_DIR)/$*/route.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/6_1_groute.odb $(FLOW_DIR)/$*/route.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
 	  "$(BUILD_ROOT)/$*/6_route.odb" \
 	  env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/6_route.log $(FLOW_DIR)/$*/route.tcl
 
@@ -138,9 +138,9 @@ final-%: route-%
 # Timing ECO on the routed block
 # -----------------------------------------------------------------------------
 
-# The stage starts from the final database itself, so that the final stage
-# is never run again underneath it.
-eco-%: $(BUILD_ROOT)/%/6_final.odb
+# The ECO's database is the partition's signed-off layout and the source of
+# its hand-off views.
+eco-%: final-%
 	$(STAGE) $(BUILD_ROOT)/$*/eco.sha \
 	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final.spef $(FLOW_DIR)/$*/eco.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/$*/constraints/shift.sdc $(FLOW_DIR)/libraries.tcl" \
 	  "$(BUILD_ROOT)/$*/7_eco.odb $(BUILD_ROOT)/$*/7_eco.def $(BUILD_ROOT)/$*/7_eco.v $(BUILD_ROOT)/$*/7_eco.spef $(BUILD_ROOT)/$*/7_eco.gds" \

@@ -6,63 +6,80 @@ TOP_BUILD   = $(BUILD_ROOT)/scu
 LINK_BUILD  = $(BUILD_ROOT)/scu_link
 LINK_VIEWS ?= $(LINK_BUILD)/views
 TOP_RUN     = openroad -exit -no_init -threads 4
+ROUTE_RUN   = openroad -exit -no_init -threads 8
 SCU_RTL     = $(sort $(wildcard $(RTL_DIR)/*.sv))
 TOP_SUMMARY = $(FLOW_DIR)/scu/summary.tcl $(FLOW_DIR)/../scripts/utilization.tcl
 
-TOP_SRAM   = RM_IHPSG13_1P_256x64_c2_bm_bist
-LINK_FILES = $(LINK_VIEWS)/scu_link.lef $(LINK_VIEWS)/scu_link_slow.lib $(LINK_VIEWS)/scu_link_fast.lib
+TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
-TOP_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
-                $(LINK_VIEWS)/scu_link.lef
-TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LINK_VIEWS)/scu_link_slow.lib
-TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LINK_VIEWS)/scu_link_fast.lib
+# The top is placed and routed against views of the partition's clock-tree
+# database, so that it can start before the partition is routed. The final
+# stage and sign-off read the views of the partition's ECO database, which
+# is the layout handed over.
+LINK_PNR_VIEWS = $(LINK_BUILD)/views_cts
+link_files     = $(1)/scu_link.lef $(1)/scu_link_slow.lib $(1)/scu_link_fast.lib
+link_lefs      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(1)/scu_link.lef
+link_slow_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(1)/scu_link_slow.lib
+link_fast_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(1)/scu_link_fast.lib
+LINK_FILES     = $(call link_files,$(LINK_PNR_VIEWS))
+TOP_CELL_LEFS  = $(call link_lefs,$(LINK_VIEWS))
 
 top_env = DESIGN=scu FLOW=$(FLOW_DIR)/scu BUILD=$(TOP_BUILD) COMMON=$(FLOW_DIR) \
-          CELL_LEFS="$(TOP_CELL_LEFS)" SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)"
+          CELL_LEFS="$(call link_lefs,$(1))" SLOW_LIBS="$(call link_slow_libs,$(1))" \
+          FAST_LIBS="$(call link_fast_libs,$(1))"
 
-# The partition's own views are built unless another set is named.
-ifeq ($(LINK_VIEWS),$(LINK_BUILD)/views)
-TOP_VIEWS = abstract-scu_link
+# The partition's views are built first unless LINK_DEPS is no, which lets the
+# top's stages run on views already in place.
+LINK_DEPS ?= yes
+ifeq ($(LINK_DEPS),yes)
+TOP_VIEWS       = abstract-scu_link
+TOP_PNR_VIEWS   = abstract-cts-scu_link
 endif
 
-.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu abstract-scu_link
+.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu \
+        abstract-scu_link abstract-cts-scu_link
 
 # -----------------------------------------------------------------------------
 # Partition views
 # -----------------------------------------------------------------------------
 
-# LEF and Liberty of the partition, one openroad session a corner. LINK_STAGE
-# names the partition stage that the views are written from: place, cts or
-# final (4_place.odb, 5_cts.odb or 6_final.odb). Views of the placed partition
-# carry no clock tree, so the top's tree can be balanced against the
-# partition's insertion delay only from cts on.
-LINK_STAGE    ?= cts
-link_db_place  = 4_place
-link_db_cts    = 5_cts
-link_db_final  = 6_final
-LINK_DB        = $(LINK_BUILD)/$(link_db_$(LINK_STAGE)).odb
-LINK_SDC       = $(FLOW_DIR)/scu_link/constraints/func.sdc
-LINK_TYP_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-abstract_env   = LINK_DB=$(LINK_DB) LINK_STAGE=$(LINK_STAGE) LINK_SDC=$(LINK_SDC) \
-                 LINK_VIEWS=$(LINK_BUILD)/views RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-abstract_input = $(LINK_DB) $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl
+# LEF and Liberty of the partition, one openroad session a corner. With
+# several corners loaded, the fast view would take the slow clock-to-output.
+# Views of the clock-tree database carry the partition's insertion delay,
+# against which the top's tree is balanced.
+LINK_SDC      = $(FLOW_DIR)/scu_link/constraints/func.sdc
+LINK_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+abstract_env  = LINK_DB=$(LINK_BUILD)/$(1).odb LINK_STAGE=$(2) LINK_SDC=$(LINK_SDC) \
+                LINK_VIEWS=$(3) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+abstract_in   = $(LINK_BUILD)/$(1).odb $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl
 
-abstract-scu_link: $(LINK_STAGE)-scu_link
-	mkdir -p $(LINK_BUILD)/views
-	$(STAGE) $(LINK_BUILD)/views/slow.sha "$(abstract_input)" \
-	  "$(LINK_BUILD)/views/scu_link_slow.lib $(LINK_BUILD)/views/scu_link.lef" \
-	  env $(abstract_env) CORNER=slow LIBS="$(SLOW_LIBS)" \
-	  $(TOP_RUN) -log $(LINK_BUILD)/views/slow.log $(FLOW_DIR)/scu/abstract.tcl
-	$(STAGE) $(LINK_BUILD)/views/typ.sha "$(abstract_input)" \
-	  "$(LINK_BUILD)/views/scu_link_typ.lib" \
-	  env $(abstract_env) CORNER=typ LIBS="$(LINK_TYP_LIBS)" \
-	  $(TOP_RUN) -log $(LINK_BUILD)/views/typ.log $(FLOW_DIR)/scu/abstract.tcl
-	$(STAGE) $(LINK_BUILD)/views/fast.sha "$(abstract_input)" \
-	  "$(LINK_BUILD)/views/scu_link_fast.lib" \
-	  env $(abstract_env) CORNER=fast LIBS="$(FAST_LIBS)" \
-	  $(TOP_RUN) -log $(LINK_BUILD)/views/fast.log $(FLOW_DIR)/scu/abstract.tcl
+abstract-cts-scu_link: cts-scu_link
+	mkdir -p $(LINK_PNR_VIEWS)
+	$(STAGE) $(LINK_PNR_VIEWS)/slow.sha "$(call abstract_in,5_cts)" \
+	  "$(LINK_PNR_VIEWS)/scu_link_slow.lib $(LINK_PNR_VIEWS)/scu_link.lef" \
+	  env $(call abstract_env,5_cts,cts,$(LINK_PNR_VIEWS)) CORNER=slow LIBS="$(SLOW_LIBS)" \
+	  $(TOP_RUN) -log $(LINK_PNR_VIEWS)/slow.log $(FLOW_DIR)/scu/abstract.tcl
+	$(STAGE) $(LINK_PNR_VIEWS)/fast.sha "$(call abstract_in,5_cts)" \
+	  "$(LINK_PNR_VIEWS)/scu_link_fast.lib" \
+	  env $(call abstract_env,5_cts,cts,$(LINK_PNR_VIEWS)) CORNER=fast LIBS="$(FAST_LIBS)" \
+	  $(TOP_RUN) -log $(LINK_PNR_VIEWS)/fast.log $(FLOW_DIR)/scu/abstract.tcl
+
+abstract-scu_link: eco-scu_link
+	mkdir -p $(LINK_VIEWS)
+	$(STAGE) $(LINK_VIEWS)/slow.sha "$(call abstract_in,7_eco)" \
+	  "$(LINK_VIEWS)/scu_link_slow.lib $(LINK_VIEWS)/scu_link.lef" \
+	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=slow LIBS="$(SLOW_LIBS)" \
+	  $(TOP_RUN) -log $(LINK_VIEWS)/slow.log $(FLOW_DIR)/scu/abstract.tcl
+	$(STAGE) $(LINK_VIEWS)/typ.sha "$(call abstract_in,7_eco)" \
+	  "$(LINK_VIEWS)/scu_link_typ.lib" \
+	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=typ LIBS="$(LINK_TYP_LIBS)" \
+	  $(TOP_RUN) -log $(LINK_VIEWS)/typ.log $(FLOW_DIR)/scu/abstract.tcl
+	$(STAGE) $(LINK_VIEWS)/fast.sha "$(call abstract_in,7_eco)" \
+	  "$(LINK_VIEWS)/scu_link_fast.lib" \
+	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=fast LIBS="$(FAST_LIBS)" \
+	  $(TOP_RUN) -log $(LINK_VIEWS)/fast.log $(FLOW_DIR)/scu/abstract.tcl
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -85,18 +102,18 @@ synth-scu:
 # Floorplan with scan replacement, and power grid
 # -----------------------------------------------------------------------------
 
-floorplan-scu: synth-scu $(TOP_VIEWS)
+floorplan-scu: synth-scu $(TOP_PNR_VIEWS)
 	$(STAGE) $(TOP_BUILD)/floorplan.sha \
 	  "$(TOP_BUILD)/1_synth.v $(FLOW_DIR)/scu/floorplan.tcl $(FLOW_DIR)/scu/rules.tcl \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/2_floorplan.odb" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/2_floorplan.log $(FLOW_DIR)/scu/floorplan.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/2_floorplan.log $(FLOW_DIR)/scu/floorplan.tcl
 
 pdn-scu: floorplan-scu
 	$(STAGE) $(TOP_BUILD)/pdn.sha \
 	  "$(TOP_BUILD)/2_floorplan.odb $(FLOW_DIR)/scu/pdn.tcl $(FLOW_DIR)/scu/rules.tcl" \
 	  "$(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/reports/feed_points.toml" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/3_pdn.log $(FLOW_DIR)/scu/pdn.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/3_pdn.log $(FLOW_DIR)/scu/pdn.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -108,7 +125,7 @@ place-scu: pdn-scu
 	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/layout_image.py \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/place.png" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/4_place.log $(FLOW_DIR)/scu/place.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/4_place.log $(FLOW_DIR)/scu/place.tcl
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -119,7 +136,7 @@ cts-scu: place-scu
 	  "$(TOP_BUILD)/4_place.odb $(FLOW_DIR)/scu/cts.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/5_cts.odb" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/5_cts.log $(FLOW_DIR)/scu/cts.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/5_cts.log $(FLOW_DIR)/scu/cts.tcl
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -130,26 +147,26 @@ groute-scu: cts-scu
 	  "$(TOP_BUILD)/5_cts.odb $(FLOW_DIR)/scu/groute.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/6_1_groute.odb" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/6_1_groute.log $(FLOW_DIR)/scu/groute.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/6_1_groute.log $(FLOW_DIR)/scu/groute.tcl
 
 route-scu: groute-scu
 	$(STAGE) $(TOP_BUILD)/route.sha \
 	  "$(TOP_BUILD)/6_1_groute.odb $(FLOW_DIR)/scu/route.tcl $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/6_route.odb" \
-	  env $(top_env) $(TOP_RUN) -log $(TOP_BUILD)/6_route.log $(FLOW_DIR)/scu/route.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) $(ROUTE_RUN) -log $(TOP_BUILD)/6_route.log $(FLOW_DIR)/scu/route.tcl
 
-# The partition's routed GDS is merged once it exists. Until then its cell
-# stays empty in the top's GDS.
-LINK_GDS    = $(wildcard $(LINK_BUILD)/6_final.gds)
-final_env   = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-              KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-              STREAM_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" \
-              STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LINK_GDS)" \
-              STREAM_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.* $(if $(LINK_GDS),,scu_link)"
+# The final stage reads the views of the partition's ECO database and merges
+# its GDS.
+LINK_GDS  = $(LINK_BUILD)/7_eco.gds
+final_env = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+            KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+            STREAM_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" \
+            STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LINK_GDS)" \
+            STREAM_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.*"
 
-final-scu: route-scu
+final-scu: route-scu $(TOP_VIEWS)
 	$(STAGE) $(TOP_BUILD)/final.sha \
 	  "$(TOP_BUILD)/6_route.odb $(FLOW_DIR)/scu/final.tcl $(TOP_SUMMARY) $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py \
-	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(LINK_GDS)" \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS)" \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/route.png" \
-	  env $(top_env) $(final_env) $(TOP_RUN) -log $(TOP_BUILD)/6_final.log $(FLOW_DIR)/scu/final.tcl
+	  env $(call top_env,$(LINK_VIEWS)) $(final_env) $(TOP_RUN) -log $(TOP_BUILD)/6_final.log $(FLOW_DIR)/scu/final.tcl

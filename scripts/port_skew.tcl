@@ -4,7 +4,8 @@
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "scu_link"}]
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$root/build/$level/6_final.odb"}]
+set signed   [expr {$level eq "scu_link" ? "7_eco" : "6_final"}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$root/build/$level/$signed.odb"}]
 set sdc      [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/flow/$level/constraints/func.sdc"}]
 set views    [expr {[info exists ::env(LINK_VIEWS)] ? $::env(LINK_VIEWS) : "$root/build/scu_link/views"}]
 

@@ -9,9 +9,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${LEVEL:-scu_link}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 out=${OUT_DIR:-$root/build/checks/scan_shift/$level}
-netlist=${NETLIST:-$root/build/$level/6_final.v}
+case $level in
+  scu_link) signed=7_eco ;;
+  *)        signed=6_final ;;
+esac
+netlist=${NETLIST:-$root/build/$level/$signed.v}
 chain_report=${CHAINS:-$root/build/$level/reports/scan_chains.rpt}
-link_netlist=${LINK_NETLIST:-$root/build/scu_link/6_final.v}
+link_netlist=${LINK_NETLIST:-$root/build/scu_link/7_eco.v}
 link_chain_report=${LINK_CHAINS:-$root/build/scu_link/reports/scan_chains.rpt}
 mkdir -p "$out"
 

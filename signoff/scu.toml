@@ -35,7 +35,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "scu_link"
 lef  = "build/scu_link/views/scu_link.lef"
-gds  = "build/scu_link/6_final.gds"
+gds  = "build/scu_link/7_eco.gds"
 lib  = { slow = "build/scu_link/views/scu_link_slow.lib", typical = "build/scu_link/views/scu_link_typ.lib", fast = "build/scu_link/views/scu_link_fast.lib" }
 
 # -----------------------------------------------------------------------------

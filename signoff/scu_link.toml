@@ -7,8 +7,8 @@ design  = "designs/scu_link.json"
 
 [files]
 synth = "build/scu_link/1_synth.v"
-odb   = "build/scu_link/6_final.odb"
-gds   = "build/scu_link/6_final.gds"
+odb   = "build/scu_link/7_eco.odb"
+gds   = "build/scu_link/7_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -19,17 +19,16 @@ foreach library $::env(LIBS) {
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 
-# From the tree on, clocks propagate, so that every arc and the clock pins'
-# tree paths carry the partition's insertion delay. The top's tree is balanced
-# against those tree paths.
-if {$::env(LINK_STAGE) ne "place"} {
-  set ::clock_tree_built 1
-}
+# Clocks propagate, so that every arc and the clock pins' tree paths carry
+# the partition's insertion delay. The top's tree is balanced against those
+# tree paths.
+set ::clock_tree_built 1
 read_sdc $::env(LINK_SDC)
 
-# The routed partition is extracted, the others are estimated from placement.
+# The routed partition is extracted, the clock-tree database is estimated
+# from placement.
 source $::env(LAYER_RC)
-if {$::env(LINK_STAGE) eq "final"} {
+if {$::env(LINK_STAGE) eq "eco"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {

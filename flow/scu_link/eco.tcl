@@ -59,8 +59,11 @@ set signatures_before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
 
 # Scan enable is left free, so that shift paths get hold repair as well.
+# Nets that the repair creates carry no parasitics until the block is
+# extracted again, and the first ECO lost 0.1 ns of its expected setup slack
+# that way, so setup is repaired to 0.15 ns.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 0.03
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.03
 
 # -----------------------------------------------------------------------------

@@ -10,6 +10,10 @@ source $::env(LAYER_RC)
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW)/summary.tcl
 
+# The legalizer places each antenna diode, and keeps the empty site beside
+# registers and wide cells only when the padding is declared in the session.
+source $::env(FLOW)/padding.tcl
+
 set block   [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
