@@ -7,7 +7,7 @@ LEVELS := scu_link scu
 UNITS  := stage_fifo fp64_add link top_smoke
 
 .PHONY: all ci unit model bench early check-floorplan check-reset-x selftest clean \
-        rule-report scan-shift port-skew flat-timing own-checks signoff views
+        rule-report scan-shift port-skew flat-timing utilization own-checks signoff views
 
 all: place-scu_link place-scu
 
@@ -73,6 +73,11 @@ flat-timing:
 	MODE=func sta -no_init -exit scripts/flat_timing.tcl
 	MODE=shift sta -no_init -exit scripts/flat_timing.tcl
 
+# Utilization and floorplan targets of the databases handed over
+utilization:
+	LEVEL=scu_link DB=build/scu_link/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=scu DB=build/scu/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
 # -----------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
 # -----------------------------------------------------------------------------
@@ -80,7 +85,7 @@ flat-timing:
 # The partition's views feed the top, so the partition is built and signed
 # off first. Each level's run writes to build/signoff/NAME, where the top's
 # levels check finds the partition's verdict.
-views: final-scu_link abstract-scu_link final-scu
+views: eco-scu_link abstract-scu_link final-scu
 
 signoff: views
 	@status=0; \
@@ -92,7 +97,7 @@ signoff: views
 # Every own check runs, and the target fails if any of them failed.
 own-checks:
 	@status=0; \
-	for target in check-reset-x rule-report scan-shift port-skew flat-timing; do \
+	for target in check-reset-x rule-report scan-shift port-skew flat-timing utilization; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
