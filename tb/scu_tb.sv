@@ -457,13 +457,43 @@ module scu_tb;
   // Bring-up
   // ---------------------------------------------------------------------------
 
-  // The resets fall after time zero, so that every asynchronous reset sees
-  // an edge and acts before the first clock edge, whatever the state was.
+  // Release each reset port until its synchronizers have risen, and assert it
+  // again before their next clock edge. A synchronizer that powers up low in
+  // simulation never shows its flops a falling edge, so a flop behind a closed
+  // clock gate would keep its power-on state.
+  task automatic power_on();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_cycles(2);
+    #0.5;
+    rst_core_n = 1'b0;
+
+    @(negedge clk_link);
+    rst_link_n = 1'b1;
+    link_cycles(2);
+    #0.5;
+    rst_link_n = 1'b0;
+
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2)
+      @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 1'b0;
+  endtask
+
+  // The resets fall after time zero so that they show an edge. Assertions stay
+  // off until every reset has acted, because a staging FIFO's synchronizer can
+  // power up high under a combined reset that is low from time zero, and it
+  // then clears only at its first clock edge.
   task automatic bring_up();
+    $assertoff;
     #0.5;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_ring_n = 1'b0;
+    power_on();
+    $asserton;
     wait_us(0.2);
     outputs_valid = 1;
     rst_link_n    = 1'b1;

@@ -58,12 +58,19 @@ global_route -start_incremental
 set signatures_before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
 
-# Scan enable is left free, so that shift paths get hold repair as well.
+# Slew and capacitance are repaired first, on the long feedthrough nets and
+# the SRAM read pins that routing left over their limits. Scan enable is
+# left free, so that shift paths get hold repair as well.
+#
 # Nets that the repair creates carry no parasitics until the block is
 # extracted again, and the first ECO lost 0.1 ns of its expected setup slack
-# that way, so setup is repaired to 0.15 ns.
+# that way, so setup is repaired to 0.15 ns. Buffer removal is left out,
+# because its slew estimate builds a tree from the stored global routes,
+# which on this block reach only one of a net's four pins once its antenna
+# diode is in, and the repair then stops with RSZ-0074.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 0.15
+repair_design
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 
 # -----------------------------------------------------------------------------
