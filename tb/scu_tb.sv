@@ -927,6 +927,7 @@ module scu_tb;
     while (far_stale_answers_sent[7] == 0 && far_requests_seen[7] < 40)
       link_cycles(1);
     u_ring.read_check(link_addr(7, LINK_STATUS), 32'h2, 32'h3, "STATUS after a stale answer");
+    u_ring.read_check(REG_LINK_UP, 32'h0000_0f7f, '1, "LINK_UP after a stale answer");
     wait_link_up(ALL_LINKS, 20.0, "after RESYNC");
     wait_moves(channel_bit(7) | channel_bit(19), 20.0, "moves ended by RESYNC");
     check_move(7, STATUS_LINK_RESET, 0);
@@ -1006,17 +1007,28 @@ module scu_tb;
     end
   endtask
 
-  // Both moves of a link end with LINK_RESET, and link_up fell once
-  task automatic check_restart(int link, string what);
+  // A restart as the ports show it: both moves end with LINK_RESET, which
+  // only a fall of link_up causes, the far end restarts exactly once, and
+  // LINK_UP ends high. Without a RESYNC write the SCU restarts only to answer
+  // the far end, so it sends no request of its own. A fall can be shorter
+  // than one ring read, so polling only checks that no second fall is seen.
+  task automatic check_restart(int link, int resyncs, int requests, bit asked, string what);
     int falls;
     bit up;
+    int own;
     count_link_falls(link, 2.0, falls, up);
-    if (falls != (flip_expectation ? 2 : 1) || !up)
+    if (falls > (flip_expectation ? -1 : 1) || !up)
       fail($sformatf("%s: LINK_UP of link %0d fell %0d times and ended %0d", what, link, falls,
                      up));
     wait_moves(channel_bit(link) | channel_bit(LINKS + link), 5.0, what);
     check_move(link, STATUS_LINK_RESET, 0);
     check_move(LINKS + link, STATUS_LINK_RESET, 0);
+    if (far_resyncs[link] - resyncs != (flip_expectation ? 2 : 1))
+      fail($sformatf("%s: far end %0d restarted %0d times, once expected", what, link,
+                     far_resyncs[link] - resyncs));
+    own = far_requests_seen[link] - requests;
+    if (asked ? (own < (flip_expectation ? 1000 : 1)) : (own != (flip_expectation ? 1 : 0)))
+      fail($sformatf("%s: link %0d sent %0d requests of its own", what, link, own));
     forget_link(link);
     clear_irq(channel_bit(link) | channel_bit(LINKS + link));
   endtask
@@ -1052,6 +1064,7 @@ module scu_tb;
     int          answers   [LINKS];
     int          others    [LINKS];
     int          resyncs   [LINKS];
+    int          seen      [LINKS];
     int          seq_drops [LINKS];
     int          drops;
     int          full;
@@ -1065,6 +1078,7 @@ module scu_tb;
       answers[l]  = far_answers_own[l];
       others[l]   = far_answers_other[l];
       resyncs[l]  = far_resyncs[l];
+      seen[l]     = far_requests_seen[l];
     end
     foreach (RESTART_LINKS[i]) begin
       start_receive(RESTART_LINKS[i], LINKS + RESTART_LINKS[i]);
@@ -1076,7 +1090,7 @@ module scu_tb;
     while (expect_writes[4].size() > LONG_WORDS / 2 - 20)
       link_cycles(1);
     far_resync_command[4] = 1;
-    check_restart(4, "far end restarted in mid-block");
+    check_restart(4, resyncs[4], seen[4], 0, "far end restarted in mid-block");
     u_ring.read(channel_addr(LINKS + 4, 2), words);
     if (words < 40 || words > (flip_expectation ? 39 : 80))
       fail($sformatf("CH_WORDS of channel %0d is %0d with 40 words written", LINKS + 4, words));
@@ -1084,14 +1098,14 @@ module scu_tb;
     // Link 11: answered once per request
     far_request_repeat[11] = 1;
     far_resync_command[11] = 1;
-    check_restart(11, "far end restarted, repeating its request");
+    check_restart(11, resyncs[11], seen[11], 0, "far end restarted, repeating its request");
     check_answers(11, requests[11], answers[11], others[11], resyncs[11]);
 
     // Link 9: both ends at once
     far_request_repeat[9]    = 1;
     far_resync_on_request[9] = 1;
     u_ring.write(link_addr(9, LINK_CONTROL), RESYNC_WRITE);
-    check_restart(9, "both ends restarted, the far end repeating");
+    check_restart(9, resyncs[9], seen[9], 1, "both ends restarted, the far end repeating");
     check_answers(9, requests[9], answers[9], others[9], resyncs[9]);
 
     // Link 10: no data packet ends RESYNC or is accepted or counted, and the
@@ -1105,6 +1119,7 @@ module scu_tb;
     link_cycles(40);
     u_ring.read_check(link_addr(10, LINK_STATUS), 32'h2, 32'h3,
                       "STATUS while data arrives during RESYNC");
+    u_ring.read_check(REG_LINK_UP, 32'h0000_0bff, '1, "LINK_UP while link 10 waits for its answer");
     wait_moves(channel_bit(10) | channel_bit(LINKS + 10), 10.0, "moves ended by RESYNC");
     check_move(10, STATUS_LINK_RESET, 0);
     check_move(LINKS + 10, STATUS_LINK_RESET, 0);
@@ -1451,6 +1466,23 @@ module scu_tb;
     far_send(4, 40);
     wait_delivered(10.0, "routed bursts");
 
+    // The same bursts while eleven send channels stream, so that routed
+    // transfers wait for cycles free of read data, and link 7 shares its
+    // staging credits with its own send channel
+    write_descriptor(4, send_region(0) + 40'h6_0000, 40, 4, 512);
+    for (int l = 0; l < LINKS; l++)
+      if (l != 2)
+        start_send(l, 4);
+    for (int i = 0; i < 40; i++)
+      far_send_value(1, {2'b01, 9'(random32()), 21'(random32()), random32()});
+    far_send(4, 40);
+    wait_delivered(20.0, "routed bursts beside streaming channels");
+    wait_moves(ALL_LINKS & ~12'h004, 10.0, "send moves beside routed bursts");
+    for (int l = 0; l < LINKS; l++)
+      if (l != 2)
+        check_move(l, STATUS_DONE);
+    clear_irq(ALL_LINKS & ~12'h004);
+
     // Sums with random gaps, so that words reach the SCU in every phase of
     // its acknowledge-only packets, and each word is acknowledged once
     far_gap_percent = 30;
@@ -1465,7 +1497,7 @@ module scu_tb;
 
     // Route counts, then the receive channel that the route kept idle
     u_ring.read_check(route_addr(0, 3), 32'(ref_model.routes[0].forwarded), '1, "SF_COUNT 0");
-    u_ring.read_check(route_addr(1, 3), 32'd40, '1, "SF_COUNT 1");
+    u_ring.read_check(route_addr(1, 3), 32'(ref_model.routes[1].forwarded), '1, "SF_COUNT 1");
     u_ring.write(route_addr(1, 3), 32'h0);
     u_ring.read_check(route_addr(1, 3), 32'd0, '1, "SF_COUNT 1 after a write");
     u_ring.read_check(channel_addr(13, 1), 32'h0000_0d01, 32'h0000_000f,
@@ -1868,8 +1900,87 @@ module scu_tb;
     read_counter(10, LINK_RX_PACKETS, count);
     if (count <= 0 || count >= 40)
       fail($sformatf("RX_PACKETS of link 10 is %0d after a write in mid-stream of 40", count));
+
+    ring_beside_fetch_loops();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Ring accesses while channels fetch descriptors back to back
+  // ---------------------------------------------------------------------------
+
+  localparam int          LOOP_DESC     = 90;
+  localparam int          LOOP_CHANNELS = 8;
+  localparam logic [23:0] LOOP_MASK     = 24'h00_00ff;
+  localparam int          LOOP_RECEIVE  = 8;
+  localparam int          LOOP_MOVE     = 91;
+
+  task automatic check_descriptor(int k, string what);
+    logic [63:0] low;
+    logic [63:0] high;
+    low  = ref_model.entry_low(k);
+    high = ref_model.entry_high(k);
+    u_ring.read_check(descriptor_addr(2 * k, 0), low[31:0], '1,
+                      $sformatf("descriptor %0d base %s", k, what));
+    u_ring.read_check(descriptor_addr(2 * k, 1), low[63:32], '1,
+                      $sformatf("descriptor %0d chain %s", k, what));
+    u_ring.read_check(descriptor_addr(2 * k + 1, 0), high[31:0], '1,
+                      $sformatf("descriptor %0d shape %s", k, what));
+    u_ring.read_check(descriptor_addr(2 * k + 1, 1), high[63:32], '1,
+                      $sformatf("descriptor %0d stride %s", k, what));
+  endtask
+
+  // Eight send channels loop on one empty descriptor chained to itself, so
+  // that a fetch or a selected grant holds the descriptor port in nearly
+  // every cycle. Each ring access must still be answered within the ring's
+  // bound with the right data, and a receive move must still run to its
+  // end. Clearing CHAIN then ends every loop at its next fetch of NEXT.
+  task automatic ring_beside_fetch_loops();
+    logic [63:0] entry;
+    int          first;
+    clear_irq(ALL_CHANNELS);
+    write_descriptor(LOOP_DESC, send_region(0) + 40'h7_0000, 0, 1, 0, 1, LOOP_DESC);
+    for (int l = 0; l < LOOP_CHANNELS; l++)
+      start_send(l, LOOP_DESC);
+
+    // Descriptor memory: the entries under fetch, an idle descriptor, and a
+    // new descriptor written and read back
+    check_descriptor(LOOP_DESC, "under fetch load");
+    check_descriptor(70, "under fetch load");
+    entry = ref_model.entry_high(LOOP_DESC);
+    u_ring.write(descriptor_addr(2 * LOOP_DESC + 1, 0), entry[31:0]);
+    write_descriptor(LOOP_MOVE, receive_region(LOOP_RECEIVE) + 40'h1_0008, 5, 3, 128);
+    check_descriptor(LOOP_MOVE, "written under fetch load");
+
+    // Other registers
+    u_ring.read_check(REG_ID, ID_VALUE, '1, "ID under fetch load");
+    u_ring.read_check(channel_addr(3, 1), {17'h0, 7'(LOOP_DESC), 8'h01}, 32'h0000_7f0f,
+                      "CH_STATUS of a looping channel");
+    u_ring.write(REG_IRQ_ENABLE, 32'h00a5_5a5a);
+    u_ring.read_check(REG_IRQ_ENABLE, 32'h00a5_5a5a, '1, "IRQ_ENABLE under fetch load");
+    u_ring.write(REG_IRQ_ENABLE, 32'h0);
+    u_ring.read_check(link_addr(LOOP_RECEIVE, LINK_STATUS), 32'h1, 32'h3,
+                      "link STATUS under fetch load");
+    u_ring.read_check(REG_LINK_UP, 32'h0000_0fff, '1, "LINK_UP under fetch load");
+
+    // A receive move fetches its descriptors between the loops
+    first = far_word_count[LOOP_RECEIVE];
+    start_receive(LOOP_RECEIVE, LOOP_MOVE);
+    far_send(LOOP_RECEIVE, 15);
+    wait_moves(channel_bit(LINKS + LOOP_RECEIVE), 10.0, "receive move beside fetch loops");
+    check_move(LINKS + LOOP_RECEIVE, STATUS_DONE);
+    check_landed(LOOP_RECEIVE, LOOP_MOVE, first);
+    u_ring.read_check(REG_IRQ_STATUS, {8'h0, channel_bit(LINKS + LOOP_RECEIVE)},
+                      {8'h0, LOOP_MASK | channel_bit(LINKS + LOOP_RECEIVE)},
+                      "IRQ_STATUS with the fetch loops running");
+
+    // The loops end once they fetch the cleared CHAIN
+    ref_model.set_descriptor(LOOP_DESC, send_region(0) + 40'h7_0000, 0, 1, 0);
+    entry = ref_model.entry_low(LOOP_DESC);
+    u_ring.write(descriptor_addr(2 * LOOP_DESC, 1), entry[63:32]);
+    wait_moves(LOOP_MASK, 5.0, "fetch loops after CHAIN was cleared");
+    for (int l = 0; l < LOOP_CHANNELS; l++)
+      check_move(l, STATUS_DONE);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Run
