@@ -359,9 +359,10 @@ address or resource.
 Case                                       Outcome
 =========================================  ============================================
 Ring access and a channel's descriptor     The channel is served first. A ring access
-fetch in one cycle                         waits for a free cycle. A fetch and a ring
-                                           write to one entry in one cycle give the
-                                           fetch the old contents.
+fetch in one cycle                         is served within three core cycles, ahead
+                                           of later fetches. A fetch and a ring write
+                                           to one entry in one cycle give the fetch
+                                           the old contents.
 Descriptor written while its channel runs  The running descriptor is unaffected. A
                                            change reaches the move only if it is made
                                            before the channel fetches that descriptor.

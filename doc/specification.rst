@@ -100,6 +100,12 @@ adjacent)
 ``irq``, resets and test ports       clk_core     2.9 ns
 ===================================  ===========  ======================
 
+A scan input or output takes the clock of its chain. Scan outputs are read
+only in shift mode, so in func mode they are timed for hold alone. A
+partition's ``clk_link`` chain ends 4.4 ns after its clock edge and about
+3 mm from the top's east edge, which is more than a 5.0 ns budget leaves of
+the period.
+
 3. Resets
 =========
 
@@ -235,7 +241,11 @@ The top holds 24 DMA channels, a send and a receive channel for each link,
 which run the block-strided moves of the SCU interface, sections 5 and 6. The
 descriptors are held in one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macro behind
 the ``scu_sram_1p_256x64`` wrapper. The channels and the register ring share
-its single port, and a descriptor fetch by a channel takes precedence. The
+its single port. A descriptor fetch by a channel takes precedence, but a
+ring access that finds the port busy stops new fetch grants until it is
+served, which takes at most three core cycles. Without that, four or more
+channels that fetch back to back kept the port busy and left ring reads of
+the memory unanswered. The
 clock-to-output time of the macro is about 5.2 ns at the slow corner against
 the 7.142 ns period, so its read data goes straight into a register placed
 beside the macro.
@@ -505,10 +515,48 @@ Strap pitches  Partition pitch  Partition (w x h)   Strip        Die            
 14             1,058.4 µm       1,038.4 x 1,581 µm  425 µm       4,247 x 2,041  2.08
 =============  ===============  ==================  ===========  =============  ======
 
-A pitch of 14 strap pitches (1,058.4 µm, 2,520 Metal5 tracks) gives 2.1:1 and
-is the outline proposed for RTL freeze. It widens the east side channel of
-each partition from about 100 µm to about 330 µm. Until then the flows keep the
-planned 831.6 µm pitch.
+7.1.2 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen after the first pass that routed both levels, and the
+outline is set from that pass's routed databases. A later change to the RTL
+needs a reason from a report, a review or a failing test. Cell area is counted without fill, as in
+section 7.1, and the core of each level is sized to 56% with the partition's
+width at a whole number of TopMetal1 strap pitches. The following table gives
+the routed areas and the outline that they set.
+
+==========================  ======================  ======================
+Figure                      ``scu_link``            ``scu`` strip
+==========================  ======================  ======================
+Cell area, routed           560,893 µm²             1,246,007 µm²
+Macro area                  385,066 µm²             93,180 µm²
+Core at 56%                 1,689,213 µm²           2,391,404 µm²
+==========================  ======================  ======================
+
+At a partition pitch of 14 strap pitches (1,058.4 µm, 2,520 Metal5 tracks)
+the partition is 1,038.4 µm wide and 431 rows, 1,629.2 µm, tall. The four
+partitions and the margins of 16.8 µm make the die 4,247.2 µm wide, so the
+strip is 4,213.6 µm wide and 151 rows, 570.8 µm, tall. With the 42.0 µm south
+gap and the clearance above the partitions' north pins the die is
+4,247.2 x 2,249.1 µm, 9.55 mm² and 1.89:1. The next wider pitch, 15 strap
+pitches, gives 2.16:1 at the same area. The following table compares the
+frozen outline with the outline of the routed pass.
+
+==========================  ======================  ======================
+Figure                      Routed pass             RTL freeze
+==========================  ======================  ======================
+Partition pitch             831.6 µm                1,058.4 µm
+Partition (w x h)           811.6 x 2,022.3 µm      1,038.4 x 1,629.2 µm
+Partition utilization       57.5%                   56%
+Strip (w x h)               3,306.4 x 722.0 µm      4,213.6 x 570.8 µm
+Die (w x h)                 3,340.0 x 2,831.2 µm    4,247.2 x 2,249.1 µm
+Die area                    9.46 mm²                9.55 mm²
+Aspect ratio                1.18:1                  1.89:1
+==========================  ======================  ======================
+
+The wider partition widens the east side channel of each partition from
+about 100 µm to about 330 µm, where the routed pass needed 388 feedthrough
+buffers and lost most of its clk_link slack (section 13).
 
 7.2 Partition pitch and grids
 -----------------------------
@@ -771,7 +819,8 @@ Run                      Content
                          reach memory.
 ``+test=reset_ring``     ``rst_ring_n`` alone in the same way
 ``+test=sum``            store-and-forward routes and a global sum, with a one-word sum
-                         and sums that cancel at every depth
+                         and sums that cancel at every depth, and sums and forwarded
+                         words while eleven send channels stream
 ``+test=blocks``         odd-length blocks, a one-word move, masks and half strobes,
                          5-word moves followed at once by the next move's words, and
                          one-word strided blocks. Also with ``+split_write``.
@@ -780,7 +829,10 @@ Run                      Content
                          receive channels armed with eight far ends silent. Prints
                          ``FIGURE silent_rx_line_rate_pct``.
 ``+test=slow_memory``    read latency of 29 core cycles, line rate held
-``+test=ordering``       the cases of the SCU interface, section 7
+``+test=ordering``       the cases of the SCU interface, section 7, then ring reads and
+                         writes of the descriptor memory and registers while eight
+                         send channels fetch back to back, each answered within 8
+                         ring cycles
 =======================  ===============================================================
 
 12.2 Staging FIFO unit test

@@ -151,7 +151,8 @@ groute-scu: cts-scu
 
 route-scu: groute-scu
 	$(STAGE) $(TOP_BUILD)/route.sha \
-	  "$(TOP_BUILD)/6_1_groute.odb $(FLOW_DIR)/scu/route.tcl $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
+	  "$(TOP_BUILD)/6_1_groute.odb $(FLOW_DIR)/scu/route.tcl $(FLOW_DIR)/../scripts/utilization.tcl \
+	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/6_route.odb" \
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(ROUTE_RUN) -log $(TOP_BUILD)/6_route.log $(FLOW_DIR)/scu/route.tcl
 

@@ -30,6 +30,14 @@ module scu_dma_fetch
   // Arbitration
   // ===========================================================================
 
+  // A ring access that finds the port busy holds off new fetch grants until
+  // it has been served. Channels that fetch back to back would otherwise
+  // keep the port busy and starve the ring.
+  logic                ring_waiting;
+  logic [CHANNELS-1:0] fetch_open;
+
+  assign fetch_open = fetch_request & {CHANNELS{!ring_waiting}};
+
   // Send and receive channels are arbitrated in two groups that take turns,
   // because one round-robin over 24 requests is too deep for the cycle.
   logic [7:0] grant_entry;
@@ -38,14 +46,14 @@ module scu_dma_fetch
   logic       send_first;
   logic       send_turn;
 
-  assign send_request    = |fetch_request[LINKS-1:0];
-  assign receive_request = |fetch_request[CHANNELS-1:LINKS];
+  assign send_request    = |fetch_open[LINKS-1:0];
+  assign receive_request = |fetch_open[CHANNELS-1:LINKS];
   assign send_turn       = send_request && (send_first || !receive_request);
 
   scu_top_arbiter #(.N(LINKS)) u_send_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (fetch_request[LINKS-1:0] & {LINKS{send_turn}}),
+    .request (fetch_open[LINKS-1:0] & {LINKS{send_turn}}),
     .advance (1'b1),
     .grant   (fetch_grant[LINKS-1:0])
   );
@@ -53,7 +61,7 @@ module scu_dma_fetch
   scu_top_arbiter #(.N(LINKS)) u_receive_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (fetch_request[CHANNELS-1:LINKS] & {LINKS{!send_turn}}),
+    .request (fetch_open[CHANNELS-1:LINKS] & {LINKS{!send_turn}}),
     .advance (1'b1),
     .grant   (fetch_grant[CHANNELS-1:LINKS])
   );
@@ -87,7 +95,19 @@ module scu_dma_fetch
   end
 
   // A ring access takes a cycle with neither a request nor a selected grant
-  assign ring_grant = ring_request && !(|fetch_request) && !(|granted);
+  assign ring_grant = ring_request && !(|fetch_open) && !(|granted);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_waiting <= 1'b0;
+    end else begin
+      ring_waiting <= ring_request && !ring_grant;
+    end
+  end
+
+  // A waiting ring access is served within three cycles
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(ring_request && !ring_grant && ring_waiting && $past(ring_waiting)));
 
   // ===========================================================================
   // Memory port registers

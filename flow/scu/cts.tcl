@@ -70,6 +70,67 @@ clock_tree_synthesis \
   -repair_clock_nets
 step_done "clock trees"
 
+# Where a gated net's upper branches are too short for a buffer, a branch
+# buffer drives the leaves of both halves, 16 sinks on the port registers'
+# nets. Such a buffer is copied, and the copies share its loads by position.
+# A copy loads the net above by one more pin, so that net is checked again.
+set fanout_limit 8
+set split_buffers 0
+set pending [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf*]
+while {[llength $pending]} {
+  set name    [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set inst    [$block findInst $name]
+  set output  [$inst findITerm X]
+  set net     [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+
+  set groups [expr {int(ceil(double([llength $loads]) / $fanout_limit))}]
+  set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set bbox   [$net getTermBBox]
+  set axis   [expr {[$bbox dx] >= [$bbox dy] ? 0 : 1}]
+  set loads  [lsort -integer -index $axis $loads]
+  set input_net [[$inst findITerm A] getNet]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$split_buffers]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$split_buffers]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $copy setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr split_buffers
+  }
+
+  foreach iterm [$input_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      lappend pending [$driver getName]
+    } elseif {[llength [$input_net getITerms]] > $fanout_limit + 1} {
+      error "clock net [$input_net getName] exceeds the fanout limit after splitting $name"
+    }
+  }
+}
+puts "Split clock buffers: $split_buffers"
+
 # True for a net that clk_core reaches through buffers alone, without a gate
 proc ungated {net} {
   while {![llength [$net getBTerms]]} {
@@ -241,13 +302,32 @@ detailed_placement
 step_done "partition balance"
 
 # -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+# Global route reads more wire than the placement estimate, so slew and load
+# are repaired here with the margins of placement. As there, scan_en and
+# test_mode are released, because repair_design skips nets under case
+# analysis. Clock nets are left to the tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+step_done "electrical repair"
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-# Each endpoint gets at most 20 moves, because the clk_link scan outputs of
-# the partitions cannot be repaired here and would hold up the rest.
-repair_timing -setup -skip_last_gasp -max_iterations 20
+# The margin of 0.3 ns covers part of the loss from this stage to global
+# route, about 0.6 ns on this kit. The iteration count is left open, because
+# a cap of 20 stopped the repair before it reached the clk_core endpoints
+# behind the clk_link PHY outputs, which only the partition can mend.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 step_done "setup repair"
 # Hold is repaired once in each state of scan enable. With the enable high,
 # the scan inputs are timed as they are in shift mode. The enable itself is

@@ -79,8 +79,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The route stage starts only if this report stays empty.
-file delete $reports/groute_congestion.rpt
+# The route stage starts only if this report and those of the repair rounds
+# stay empty.
+file delete {*}[glob -nocomplain $reports/groute_congestion*.rpt]
 global_route \
   -congestion_iterations     50 \
   -congestion_report_file    $reports/groute_congestion.rpt \
@@ -88,10 +89,57 @@ global_route \
   -verbose
 step_done "global route"
 
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
 # Nets of the top's own that still break the antenna rule get diodes as well.
+# This comes ahead of the repairs below, because the rerouted nets and their
+# diodes broke the slew limit of long enable nets (3.6 ns on a receive
+# channel's clock gate) and counted against the fanout limit. Parasitics are
+# estimated only afterwards, because an estimate made before the repair is
+# rejected by the next one (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 step_done "antenna repair"
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# A round repairs slew, load and fanout with scan_en and test_mode released,
+# as in the earlier stages, then setup with 0.1 ns in hand for the detailed
+# route, then hold in both states of scan enable. The moved nets are routed
+# again at the end.
+proc repair_round {round} {
+  global reports
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.03
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.03
+  set_case_analysis 0 [get_ports scan_en]
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/groute_congestion_repair$round.rpt
+  check_placement -verbose
+}
+
+# The second round mends nets that the reroute of the first one detoured.
+# One such net, from a NOR3 at a partition's receive pins, came back with
+# 0.24 pF and a 4.6 ns slew.
+repair_round 1
+step_done "repair round 1"
+repair_round 2
+step_done "repair round 2"
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -100,6 +148,8 @@ step_done "antenna repair"
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/groute_setup.rpt
 report_checks -path_delay max -group_path_count 1 -corner slow -fields {slew cap fanout} >> $reports/groute_setup.rpt
+report_checks -path_delay max -path_group clk_core -group_path_count 5 -corner slow \
+  -fields {slew cap fanout} -format full_clock_expanded > $reports/groute_clk_core.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -format end > $reports/groute_hold.rpt
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/groute_electrical.rpt
 write_summary groute

@@ -111,6 +111,15 @@ set_output_delay {*}$ring_side -max 16.0 $ring_outputs
 set_output_delay {*}$ring_side -min 0.0  $ring_outputs
 
 # -----------------------------------------------------------------------------
+# Scan outputs
+# -----------------------------------------------------------------------------
+
+# Scan outputs are sampled only in shift mode, which shift.sdc times with a
+# 16 ns output budget. In functional mode they carry no data that anything
+# captures, so their setup check is cut and their hold check is kept.
+set_false_path -setup -to [get_ports scan_out*]
+
+# -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 
