@@ -61,8 +61,7 @@ module scu_dma_count #(
     amount        = '0;
     for (int c = 0; c < N; c++) begin
       adding[c]       = |add_q[c];
-      selected[15:0]  = selected[15:0]  | ({16{count_select[0][c]}} & words[c][15:0]);
-      selected[31:16] = selected[31:16] | ({16{count_select[1][c]}} & words[c][31:16]);
+      selected        = selected | ({{16{count_select[1][c]}}, {16{count_select[0][c]}}} & words[c]);
       selected_full   = selected_full | (count_select[0][c] && low_full[c]);
       amount          = amount | add_q[c];
     end

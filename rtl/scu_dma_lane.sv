@@ -199,20 +199,20 @@ module scu_dma_lane (
   logic [COPIES-1:0][DEPTH-1:0] head_select;
   logic [127:0]                 head;
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_select <= {COPIES{DEPTH'(1)}};
-    end else if (pop) begin
-      for (int k = 0; k < COPIES; k++) begin
+  for (genvar k = 0; k < COPIES; k++) begin : g_head_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_select[k] <= DEPTH'(1);
+      end else if (pop) begin
         head_select[k] <= {head_select[k][DEPTH-2:0], head_select[k][DEPTH-1]};
       end
     end
   end
 
-  always_comb begin
-    head = '0;
-    for (int k = 0; k < COPIES; k++) begin
+  for (genvar k = 0; k < COPIES; k++) begin : g_head
+    always_comb begin
+      head[SLICE*k +: SLICE] = '0;
       for (int e = 0; e < DEPTH; e++) begin
         head[SLICE*k +: SLICE] = head[SLICE*k +: SLICE]
                                | ({SLICE{head_select[k][e]}} & entry[e][SLICE*k +: SLICE]);

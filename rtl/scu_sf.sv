@@ -65,8 +65,8 @@ module scu_sf
   logic [PARTITIONS-1:0]            lane_grant;
   logic                             room;
 
-  always_comb begin
-    for (int p = 0; p < PARTITIONS; p++) begin
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_lane
+    always_comb begin
       lane_hit[p]   = 1'b0;
       lane_index[p] = '0;
       for (int i = 0; i < LINKS_PER_PART; i++) begin
