@@ -157,13 +157,14 @@ route-scu: groute-scu
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(ROUTE_RUN) -log $(TOP_BUILD)/6_route.log $(FLOW_DIR)/scu/route.tcl
 
 # The final stage reads the views of the partition's ECO database and merges
-# its GDS.
+# its GDS. The SRAMs' bit-cell frames are empty in their GDS, the partition's
+# two-port ones included.
 LINK_GDS  = $(LINK_BUILD)/7_eco.gds
 final_env = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
             KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
             STREAM_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" \
             STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LINK_GDS)" \
-            STREAM_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.*"
+            STREAM_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.* RM_IHPSG13_2P_BITKIT_16x2_.*"
 
 final-scu: route-scu $(TOP_VIEWS)
 	$(STAGE) $(TOP_BUILD)/final.sha \
