@@ -10,7 +10,8 @@ The following table lists every run that decided something. WNS and TNS are
 setup at the slow corner with ideal clocks, hold is at the fast corner, and
 area is the standard-cell area with the utilization as the specification
 defines it. Overflow is global placement's overflow up to R10 and global
-routing's from R11.
+routing's from R11. DRC is the router's marker count, for R19, which was
+stopped, after its last whole iteration.
 
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 Run     Commit      Level       Stage         WNS core / link / ring  TNS core     Hold         Overflow    DRC    Area, utilization            Record
@@ -32,7 +33,7 @@ R09     166f87e     scu         placement     +0.007 / +1.313 /       0         
 R10     a04a1b9     scu         placement     +0.130 / +1.432 /       0            not run      not kept    -      38,290 cells w/o buffers     ``r10_top_fanout_copies.rst``
                                               +20.388                                                              and ties
 R11     0954073     scu_link    routed,       +0.617 / -0.432 / -     -0.527 ns    -0.271 ns    0           0      559,271 µm², 57.4%           ``r11_link_route.rst``
-                                GDS                                                                   (router)
+                                GDS                                                                             
 R12     c8ad1bd     scu         global        -1.169 / -2.022 /       -52.0 ns     -0.150 ns    0           -      1.23 mm², 56.2% of the       ``r12_top_route.rst``
                                 route         +20.405                                                              strip
 R13     357b45e     both        bench,        -                       -            -            -           -      10 of 10 runs pass;          ``r13_bench_review_cases.rst``
@@ -40,7 +41,24 @@ R13     357b45e     both        bench,        -                       -         
 R14     7b27670     scu_link    sign-off      -1.041 / hold -0.175    -32.5 ns     -0.175 ns    0           0      559,271 µm², 57.4%           ``r14_link_first_signoff.rst``
                                               (signoff)
 R15     147fabb     scu_link    ECO           +0.629 / -0.063 / -     -0.178 ns    +0.029 ns    0           0      +83 delay cells              ``r15_link_eco.rst``
-                                                                                                    (router)
+
+R16     9d84e99     scu_link    routed,       +0.617 / -0.432 / -     -0.527 ns    -0.271 ns    0           0      559,271 µm², 57.4%           ``r16_link_rebuild.rst``
+                                GDS                                                                             
+R17     bfdb046     scu_link    ECO           +0.627 / -0.281 / -     -0.549 ns    +0.030 ns    0           0      560,893 µm², 57.5%           ``r17_link_eco.rst``
+
+R18     9d84e99     scu_link    tree trial,   +0.347 / -0.767 / -     -11.5 ns     -0.156 ns    0           -      555,141 µm²                  ``r18_link_tree_trial.rst``
+                                global route
+R19     82b946e     scu         detailed      +0.106 / -0.680 /       0 (core)     +0.030 ns    0           2,457  1.25 mm², 56.1% of the       ``r19_top_route_stalled.rst``
+                                route,        +21.151 (global                                                      strip
+                                stopped       route)                                                            
+R20     c50d76d     scu_link    sign-off,     -0.969 (signoff)        -8.48 ns     -0.041 ns    0           0      560,893 µm², 57.5%           ``r20_link_signoff.rst``
+                                recorded
+R21     c50d76d     scu         routed,       -0.896 / -0.059 /       -16.5 ns     -0.368 ns    0           2,355  1.24 mm², 55.8% of the       ``r21_top_route.rst``
+                                GDS           +21.031                                                              strip
+R22     c50d76d     both        bench,        -                       -            -            -           -      10 of 10 runs pass;          ``r22_ring_starvation.rst``
+                                mutants,                                                                           scu control 15 of 20
+                                gatesim
+R23     0b49bd8     both        reset check   -                       -            -            -           -      36 of 36 outputs known       ``r23_reset_x_syntax.rst``
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -21,14 +21,14 @@ used eight threads where R11 used six.
 Every stage gave exactly the figures of R11, so the flow repeats from
 committed files. The following table gives the stage times and results.
 
-=====================  ==========  =============================================
-Stage                  Time        Result
-=====================  ==========  =============================================
-Synthesis to tree      about 8 min clk_link insertion 3.66 ns slow, as in R11
-Global route           107 s       overflow 0, clk_core +0.349, clk_link -0.123
-Detailed route         1,926 s     0 violations, 2 antenna rounds, 0 antenna nets
-Final                  43 s        clk_core +0.617, clk_link -0.432 ns
-=====================  ==========  =============================================
+=====================  ===========  =============================================
+Stage                  Time         Result
+=====================  ===========  =============================================
+Synthesis to tree      about 8 min  clk_link insertion 3.66 ns slow, as in R11
+Global route           107 s        overflow 0, clk_core +0.349, clk_link -0.123
+Detailed route         1,926 s      0 violations, 2 antenna rounds, 0 antenna nets
+Final                  43 s         clk_core +0.617, clk_link -0.432 ns
+=====================  ===========  =============================================
 
 The placement check after filler failed as in R11.
 

@@ -2,9 +2,9 @@
 .. r17_link_eco.rst - second timing ECO of the routed partition
 .. =============================================================================
 
-=============================================
+==============================================
 R17: second timing ECO of the routed partition
-=============================================
+==============================================
 
 1. Runs
 =======

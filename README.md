@@ -8,45 +8,57 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![Routed link partition](runs/scu_link_route.png)
+![Routed top with its four partitions](runs/scu_route.png)
 
-The figures below come from the runs named in the last column, whose records
-in `runs/` give the commit of each; the layout is the routed partition of
-R11. The design is **not signed off**. The partition has been routed to GDS
-and the top through global routing; the open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. Both levels have been routed and streamed
+to GDS, and each has had a full `signoff` run, whose misses are listed in
+`signoff/pending`. The RTL is frozen (specification, section 7.1.2). The
+figures below come from the runs in the last column; their records in `runs/`
+give the commit of each. The picture is the routed top of R21, whose route
+still has 2,355 router markers.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` routed +0.617 ns; `scu` placed +0.130 ns, global route -1.169 ns | R11, R10, R12 |
-| Link clock, slow corner | 100 MHz | `scu_link` routed -0.432 ns, -0.063 ns after the ECO; `scu` global route -2.022 ns (scan outputs) | R11, R15, R12 |
-| Ring clock | 25 MHz | `scu` global route +20.405 ns | R12 |
-| Hold, slow and fast corners | met | `scu_link` routed clk_link -0.271 ns, met after the ECO; `scu` global route -0.095 ns | R11, R15, R12 |
-| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R13 |
-| Acknowledge return | <= 10 link cycles | 8 | R13 |
-| Utilization | 56% | `scu_link` 57.4% routed; `scu` strip 56.2% at global route | R11, R12 |
-| Outline | about 2:1 | partition 811.6 x 2,022.3 um; die 3,340 x 2,819.9 um, 1.18:1 | R11, R12 |
-| Cells, synthesized (without buffers and ties) | at most 1.5 x 34,000 and 1.5 x 26,000 | 17,750 per partition; 38,290 top | R02, R10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu` 87%, 70%; `scu_link` 90%, 90% | R13 |
-| Gate-level simulation | every run passes | `scu_link` fails from random starts, not yet diagnosed; `scu` not run | R14 |
-| Coverage, lines and branches | 90% | `scu` 99.8%, 99.1% | R13 |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.12% on VDD and VSS (fed at its TopMetal1 pins); `scu` not run | R14 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` routed: 0.190 ns clk_core, 0.557 ns clk_link | R14 |
-| Manufacturability rule report | zero exceptions | `scu_link` routed: clock trunks 444, padding 16, free tracks 0; `scu` not run | R14 |
-| DRC, LVS | clean | `scu_link` DRC and LVS clean (the SRAM a black box, density not checked); `scu` not run | R14 |
+| Core clock, slow corner | 140 MHz | `scu_link` +0.627 ns (flow's extraction; sign-off's worst setup path is on clk_link); `scu` routed -0.896 ns (flow's extraction) | R17, R20, R21 |
+| Link clock, slow corner | 100 MHz | `scu_link` sign-off -0.969 ns, 43 endpoints (flow's extraction -0.281 ns); `scu` routed -0.059 ns (flow's extraction) | R20, R17, R21 |
+| Ring clock | 25 MHz | `scu` routed +21.03 ns | R21 |
+| Hold, slow and fast corners | met | `scu_link` sign-off -0.041 ns at 9 endpoints; `scu` routed -0.368 ns at 806 endpoints (flow's extraction) | R20, R21 |
+| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R20 |
+| Acknowledge return | <= 10 link cycles | 8 | R20 |
+| Ring answer | <= 8 ring cycles | 6, and within the bound with eight channels fetching back to back | R22 |
+| Utilization | 56% | `scu_link` 57.5% routed; `scu` strip 55.8% routed | R20, R21 |
+| Outline | about 2:1 | routed pass 3,340 x 2,831.2 um (1.18:1); at RTL freeze 4,247.2 x 2,249.1 um (1.89:1) | R21, specification 7.1.2 |
+| Cells, synthesized (without buffers and ties) | at most 34,000 and 26,000 | 17,746 per partition; see the top's sign-off run | R20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu` 87%, 75%; `scu_link` 90%, 90% | R22, R20 |
+| Gate-level simulation | every run passes | `scu_link`: every run, both netlists, three random starts and all ones | R20 |
+| Coverage, lines and branches | 90% | passes at both levels | R20 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.12% | R20 |
+| Power, workload | - | `scu_link` 17.2 mW | R20 |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` 0.190 ns clk_core, 0.558 ns clk_link; `scu` clk_core 2.058 ns | own check on R17 and R21 |
+| Manufacturability rule report | zero exceptions | `scu_link`: trunks 473, padding 2, free tracks 0; `scu`: trunks 1,378, padding 0, free tracks 0 | own check on R17 and R21 |
+| Scan shift, every chain | passes | `scu_link` 12 of 12 chains | own check on R17 |
+| Four-state reset check | no control output unknown | 36 of 36 outputs known | R23 |
+| DRC, LVS | clean | `scu_link` DRC and LVS clean; `scu` see its sign-off run | R20 |
 
-Closed so far: the interface and specification, the protocol models, the RTL
-of both levels, the bench (every run passes, with line rate at the longest
-specified memory latency, and a directed check for each case of the second
-design review), the top's core clock at placement, and a partition routed to
-GDS with no router violation and no antenna, and its first full sign-off run
-with DRC, LVS, IR drop and equivalence clean. Open: timing with parasitics (the
-partition's clk_link setup after the ECO, the top's clk_core and scan
-outputs), the partition's gate-level simulation from random starts, the
-manufacturability rule report on the routed partition, the top's detailed
-routing and GDS, the 2:1 outline (the
-specification proposes wider partitions for RTL freeze), and the items of
-the first full sign-off run in `signoff/pending`. RTL freeze is not declared.
+Closed: the specification, interface and protocol models; the RTL of both
+levels, frozen; the bench, with every run passing at both levels, gate-level
+runs from random starts, and mutants and coverage over their bars; the
+partition's DRC, LVS, IR drop, power, equivalence and crossings. Open, with
+causes in the run records:
+
+- timing with sign-off's parasitics at both levels. The partition's long
+  paths cross its side channel up to five times, and the flow's own
+  extraction reads about 0.7 ns more optimistically than sign-off's (R20).
+  The top was balanced against the partition's clock-tree views and misses
+  hold with the routed ones (R21);
+- the top's detailed route, whose markers lie under the power straps, where
+  the top's grid moves its rail stacks with solid Metal2 jogs (R21);
+- the partition's clock tree, 3.66 ns of clk_link insertion from clock
+  feedthroughs in the side channel, clock slew at 12 pins and the port
+  spread (R18 has the trial);
+- clock trunks below Metal4 at both levels, antenna nets and one diode on
+  a blocked layer;
+- the outline at RTL freeze, which the next pass builds.
 
 ## Tools
 
@@ -63,14 +75,14 @@ SG13G2 PDK under `PDK_ROOT`. `make model` also needs `rumur` (Debian package
 | `bash .ci/run` | the test command: unit tests, the bench through `signoff`, the partition's flow through placement, the early sign-off runs and the floorplan check |
 | `make unit` | unit tests of the staging FIFO, FP64 adder, partition and top |
 | `make model` | the Murphi models of the link protocol |
-| `make final-scu_link`, `make final-scu` | the flow of each level to a routed database and GDS |
+| `make eco-scu_link`, `make final-scu` | the flow of each level to a routed database and GDS, the partition's ECO included |
 | `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and constraints |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
-| `make own-checks` | rule report, scan shift, port-register skew, flat timing and the four-state reset check |
+| `make own-checks` | rule report, scan shift, port-register skew, flat timing, utilization and the four-state reset check |
 | `signoff run signoff/NAME.toml` | the sign-off of level NAME |
 
 `build/` holds every result and is never committed. Each flow stage reruns
-only when the content of its inputs changes.
+only when the content of its inputs or its command line changes.
 
 ## Contents
 
