@@ -12,6 +12,7 @@ set mode         [setting MODE func]
 set top_netlist  [setting TOP_NETLIST  $root/build/scu/6_final.v]
 set link_netlist [setting LINK_NETLIST $root/build/scu_link/7_eco.v]
 set sdc          [setting SDC $root/flow/scu/constraints/$mode.sdc]
+set link_sdc     [setting LINK_SDC $root/flow/scu_link/constraints/$mode.sdc]
 
 # The flow extracts each level once for both corners. Signoff's extraction
 # of each corner is given by the SPEF variables.
@@ -100,8 +101,25 @@ check design {
 
     set ::clock_tree_built 1
     read_sdc $sdc
+
+    # The partition bounds its own crossings between clk_core and clk_link,
+    # which the top's constraints never see. Flat, the same bounds are
+    # taken from the partition's constraints of this mode, by clock.
+    set crossings 0
+    set file [open $link_sdc]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks [a-z_]+\] -to \[get_clocks [a-z_]+\]$} $line]} {
+            eval $line
+            incr crossings
+        }
+    }
+    close $file
+    if {!$crossings} {
+        error "no clock crossing bound in $link_sdc"
+    }
     set_propagated_clock [all_clocks]
-    format "%d cells, %s in %s mode" [llength [get_cells -hierarchical *]] [file tail $sdc] $mode
+    format "%d cells, %s in %s mode, %d crossing bounds of %s" [llength [get_cells -hierarchical *]] \
+        [file tail $sdc] $mode $crossings [file tail $link_sdc]
 }
 if {$failed} {
     finish
@@ -196,5 +214,18 @@ foreach {check_name delay corner} {setup max slow hold min fast} {
         }
     }
 }
+
+# Worst path of each group at each corner, for the run records
+set paths_file [setting PATHS_REPORT $root/build/checks/flat_timing_$mode.rpt]
+file mkdir [file dirname $paths_file]
+set paths_out [open $paths_file w]
+foreach {delay corner} {max slow min fast} {
+    foreach group $groups {
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -path_group [list $group] -corner $corner -format full_clock_expanded
+        puts $paths_out [sta::redirect_string_end]
+    }
+}
+close $paths_out
 
 finish
