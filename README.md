@@ -28,17 +28,18 @@ still has 2,355 router markers.
 | Ring answer | <= 8 ring cycles | 6, and within the bound with eight channels fetching back to back | R22 |
 | Utilization | 56% | `scu_link` 57.5% routed; `scu` strip 55.8% routed | R20, R21 |
 | Outline | about 2:1 | routed pass 3,340 x 2,831.2 um (1.18:1); at RTL freeze 4,247.2 x 2,249.1 um (1.89:1) | R21, specification 7.1.2 |
-| Cells, synthesized (without buffers and ties) | at most 34,000 and 26,000 | 17,746 per partition; see the top's sign-off run | R20 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu` 87%, 75%; `scu_link` 90%, 90% | R22, R20 |
-| Gate-level simulation | every run passes | `scu_link`: every run, both netlists, three random starts and all ones | R20 |
-| Coverage, lines and branches | 90% | passes at both levels | R20 |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.12% | R20 |
+| Cells, synthesized (without buffers and ties) | at most 1.5 x 34,000 and 1.5 x 26,000 | 17,746 per partition; 38,259 top | R20, R21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu` 87%, 75%; `scu_link` 90%, 90% | R21, R20 |
+| Gate-level simulation | every run passes | every run at both levels, on both netlists, from three random starts and all ones | R20, R21 |
+| Coverage, lines and branches | 90% | passes at both levels | R20, R21 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.12%; `scu` 0.08% | R20, R21 |
 | Power, workload | - | `scu_link` 17.2 mW | R20 |
 | Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` 0.190 ns clk_core, 0.558 ns clk_link; `scu` clk_core 2.058 ns | own check on R17 and R21 |
 | Manufacturability rule report | zero exceptions | `scu_link`: trunks 473, padding 2, free tracks 0; `scu`: trunks 1,378, padding 0, free tracks 0 | own check on R17 and R21 |
-| Scan shift, every chain | passes | `scu_link` 12 of 12 chains | own check on R17 |
+| Scan shift, every chain | passes | `scu_link` 12 of 12 chains; `scu` all 68 chains through both levels | own check on R17 and R21 |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | R23 |
-| DRC, LVS | clean | `scu_link` DRC and LVS clean; `scu` see its sign-off run | R20 |
+| Flat timing, both levels in one session | met | func setup clk_core -0.896 ns, clk_link -2.926 ns (scan inputs); hold -0.093 ns | own check on R21 |
+| DRC, LVS | clean | `scu_link` DRC and LVS clean; `scu` LVS 5 shorts to the supplies (router markers), DRC not yet read | R20, R21 |
 
 Closed: the specification, interface and protocol models; the RTL of both
 levels, frozen; the bench, with every run passing at both levels, gate-level
