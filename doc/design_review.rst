@@ -172,9 +172,9 @@ plan's sizes. The following table gives them in the same form.
        the planned 831.6 µm pitch the die is about 3,340 x 2,600 µm, 1.3:1
        against the specification's 2:1.
      - serious
-     - A partition pitch of 14 strap pitches (1,058.4 µm), which gives a die
-       of about 4,247 x 2,041 µm (2.1:1), proposed for RTL freeze
-       (specification, section 7.1.1).
+     - A partition pitch of 14 strap pitches (1,058.4 µm). From the routed
+       areas the die at RTL freeze is 4,247.2 x 2,249.1 µm (1.89:1), since
+       the strip came out at 571 µm (specification, section 7.1.2).
      - floorplan check and utilization script on the placed runs of both
        levels
    * - 15

@@ -84,7 +84,51 @@ and the clk_link misses are PHY transmit outputs. The clk_core balance loop
 of the clock-tree stage also fails when the partition side needs more than
 one buffer, which this placement did not need.
 
-4. Next
+4. Sign-off and own checks
+==========================
+
+``signoff run signoff/scu.toml -j 8 --record`` at ``0b49bd8`` read this
+database with the partition's recorded run of R20. Bench, coverage,
+mutants (26 of 30, control 15 of 20), gate-level simulation, equivalence
+with the RTL of ``0b49bd8``, crossings, the grid, IR drop (0.08%), power,
+the SDC checks, size (38,259 cells against 39,000) and placement passed.
+The following table gives what failed.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+routing      2,355 markers and 466 shorts, nearly all against VDD or VSS on Metal2
+lvs          5 shorts of signals to the supplies, from the same markers
+antenna      40 nets, worst ratio 377.9 on a clk_core leaf net, as the route
+             stopped before antenna repair
+slack        setup -1.460 ns (``u_regs.answer_data``), PHY outputs -0.102 ns, hold
+             -0.970 ns at the slow and -0.474 ns at the fast corner (scan inputs
+             and partition outputs into the top)
+electrical   slew at up to 50 pins and capacitance at up to 16
+clocks       port spread 0.511 ns against 0.5 at one register, clock slew 302.7 ps
+             at 9 pins
+levels       the partition's run is open
+===========  ======================================================================
+
+The project's own checks on this database gave the following. Flat timing
+first timed the partitions' clock crossings as synchronous paths (-4.5 ns),
+because the top's constraints never hold the partition's crossing bounds;
+the script now takes them from the partition's constraints of each mode.
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+Rule report            clock trunks 1,378 exceptions in 1,940 trunk nets, padding 0,
+                       free Metal5 tracks 0
+Port-register skew     clk_core 2.058 ns, clk_link 0.024 ns, clk_ring 0.013 ns
+Scan shift             68 chains through both levels pass
+Utilization            strip 55.8%, floorplan targets pass
+Flat timing, func      setup clk_core -0.896 ns, clk_link -2.926 ns (scan inputs into
+                       the partitions' scan flops), hold clk_core -0.093 ns
+Flat timing, shift     setup met, hold clk_core -0.093 ns
+=====================  ==============================================================
+
+5. Next
 =======
 
 The power grid's offset stacks are built as in the partition and the
