@@ -150,11 +150,14 @@ foreach net {VDD VSS} {
 # -----------------------------------------------------------------------------
 
 # Rails repeat every 3.78 um and free tracks every 2.1 um, so three rails in
-# five would land a stack within spacing of a free track. Such a stack keeps
-# its Via1 on the rail, climbs a short Metal2 jog to the middle of the nearest
-# clear band, and continues to TopMetal1 from there.
+# five would land a stack within spacing of a free track. Such a stack is
+# rebuilt as three single-cut columns two Metal2 pitches apart. Each column
+# has its Via1 on the rail and a narrow Metal2 wire to the nearer of the two
+# middle Metal5 tracks of its group, and climbs to TopMetal1 there. A jog as
+# wide as the strap would cover the pins of the cells beneath.
 set free_clearance [expr {[$metal5 getWidth] / 2 + [$metal5 getSpacing [dbu 0.44] [dbu 2.2]]}]
 set period [dbu $free_period]
+set track_pitch [$metal5 getPitch]
 
 proc blocks_free_track {box} {
   global period free_clearance
@@ -167,7 +170,38 @@ proc blocks_free_track {box} {
   return 0
 }
 
+proc landing {y} {
+  global period track_pitch
+  set base [expr {$period * ($y / $period)}]
+  set best {}
+  foreach track {-3 2 3 7} {
+    set candidate [expr {$base + $track * $track_pitch}]
+    if {$best eq {} || abs($candidate - $y) < abs($best - $y)} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# Column geometry
 set metal2 [$tech findLayer Metal2]
+set metal3 [$tech findLayer Metal3]
+set metal4 [$tech findLayer Metal4]
+set column_vias {}
+foreach name {Via1_YX Via2_YX Via3_YX Via4_YX TopVia1EWNS} {
+  lappend column_vias [$tech findVia $name]
+}
+set column_pitch [expr {2 * [$metal2 getPitch]}]
+set half_width   0
+foreach box [[$tech findVia Via1_YX] getBoxes] {
+  if {[$box getTechLayer] eq $metal2} {
+    set half_width [$box xMax]
+  }
+}
+
+# Pads of 0.6 um meet the minimum area of Metal2 to Metal4.
+set pad_reach [dbu 0.3]
+
 set moved 0
 foreach net {VDD VSS} {
   set swire [lindex [[$block findNet $net] getSWires] 0]
@@ -182,46 +216,42 @@ foreach net {VDD VSS} {
     }
   }
   dict for {position boxes} $stacks {
-    set upper {}
     set blocked 0
     set rail 0
     foreach box $boxes {
       set bottom [[[$box getBlockVia] getBottomLayer] getName]
       if {$bottom eq "Metal1"} {
         set rail 1
-        continue
-      }
-      lappend upper $box
-      if {$bottom eq "Metal4" && [blocks_free_track $box]} {
+      } elseif {$bottom eq "Metal4" && [blocks_free_track $box]} {
         set blocked 1
       }
     }
     if {!$rail || !$blocked} continue
 
     lassign $position x y
-    set landing [expr {$period * ($y / $period) + $period / 2}]
-    set jog_x0 [lindex [lsort -integer [lmap box $upper {$box xMin}]] 0]
-    set jog_x1 [lindex [lsort -integer [lmap box $upper {$box xMax}]] end]
-    set half   [expr {([[lindex $upper 0] yMax] - [[lindex $upper 0] yMin]) / 2}]
-    foreach box $upper {
-      set via [$box getBlockVia]
+    set land [landing $y]
+    foreach box $boxes {
       odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $via $x $landing NONE
     }
     if {[dict exists $patches $position]} {
-      set shift [expr {$landing - $y}]
       foreach box [dict get $patches $position] {
-        set layer [$box getTechLayer]
-        set box_x0 [$box xMin]
-        set box_y0 [$box yMin]
-        set box_x1 [$box xMax]
-        set box_y1 [$box yMax]
         odb::dbSBox_destroy $box
-        odb::dbSBox_create $swire $layer $box_x0 [expr {$box_y0 + $shift}] $box_x1 [expr {$box_y1 + $shift}] DRCFILL
       }
     }
-    odb::dbSBox_create $swire $metal2 $jog_x0 [expr {min($y, $landing) - $half}] \
-      $jog_x1 [expr {max($y, $landing) + $half}] NONE
+
+    foreach column [list -$column_pitch 0 $column_pitch] {
+      set cx [expr {$x + $column}]
+      odb::dbSBox_create $swire [lindex $column_vias 0] $cx $y STRIPE
+      odb::dbSBox_create $swire $metal2 [expr {$cx - $half_width}] [expr {min($y, $land) - $pad_reach}] \
+        [expr {$cx + $half_width}] [expr {max($y, $land) + $pad_reach}] STRIPE
+      odb::dbSBox_create $swire $metal3 [expr {$cx - $pad_reach}] [expr {$land - $half_width}] \
+        [expr {$cx + $pad_reach}] [expr {$land + $half_width}] STRIPE
+      odb::dbSBox_create $swire $metal4 [expr {$cx - $half_width}] [expr {$land - $pad_reach}] \
+        [expr {$cx + $half_width}] [expr {$land + $pad_reach}] STRIPE
+      foreach via [lrange $column_vias 1 end] {
+        odb::dbSBox_create $swire $via $cx $land STRIPE
+      }
+    }
     incr moved
   }
 }

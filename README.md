@@ -52,8 +52,10 @@ causes in the run records:
   extraction reads about 0.7 ns more optimistically than sign-off's (R20).
   The top was balanced against the partition's clock-tree views and misses
   hold with the routed ones (R21);
-- the top's detailed route, whose markers lie under the power straps, where
-  the top's grid moves its rail stacks with solid Metal2 jogs (R21);
+- the top's detailed route, whose markers lay under the power straps, where
+  the top's grid moved its rail stacks with solid Metal2 jogs (R21). With
+  the stacks rebuilt as thin columns the route ends with 6 markers at one
+  stack beside the descriptor memory (R24, not yet signed off);
 - the partition's clock tree, 3.66 ns of clk_link insertion from clock
   feedthroughs in the side channel, clock slew at 12 pins and the port
   spread (R18 has the trial);
