@@ -88,7 +88,10 @@ one buffer, which this placement did not need.
 ==========================
 
 ``signoff run signoff/scu.toml -j 8 --record`` at ``0b49bd8`` read this
-database with the partition's recorded run of R20. Bench, coverage,
+database with the partition's recorded run of R20. Its DRC, with the main
+and the extra rule decks on the 9.46 mm² die, was still running after
+1 h 45 min, so the run has no verdict and no row in ``runs/signoff.csv``
+yet. Every other check had ended. Bench, coverage,
 mutants (26 of 30, control 15 of 20), gate-level simulation, equivalence
 with the RTL of ``0b49bd8``, crossings, the grid, IR drop (0.08%), power,
 the SDC checks, size (38,259 cells against 39,000) and placement passed.

@@ -12,7 +12,9 @@ clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
 The design is **not signed off**. Both levels have been routed and streamed
 to GDS, and each has had a full `signoff` run, whose misses are listed in
-`signoff/pending`. The RTL is frozen (specification, section 7.1.2). The
+`signoff/pending`. The partition's run is recorded in `runs/signoff.csv`;
+the top's run had finished every check but DRC when these figures were
+taken, and is not recorded yet. The RTL is frozen (specification, section 7.1.2). The
 figures below come from the runs in the last column; their records in `runs/`
 give the commit of each. The picture is the routed top of R21, whose route
 still has 2,355 router markers.
@@ -39,7 +41,7 @@ still has 2,355 router markers.
 | Scan shift, every chain | passes | `scu_link` 12 of 12 chains; `scu` all 68 chains through both levels | own check on R17 and R21 |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | R23 |
 | Flat timing, both levels in one session | met | func setup clk_core -0.896 ns, clk_link -2.926 ns (scan inputs); hold -0.093 ns | own check on R21 |
-| DRC, LVS | clean | `scu_link` DRC and LVS clean; `scu` LVS 5 shorts to the supplies (router markers), DRC not yet read | R20, R21 |
+| DRC, LVS | clean | `scu_link` DRC and LVS clean; `scu` LVS 5 shorts to the supplies (router markers), DRC without a verdict yet | R20, R21 |
 
 Closed: the specification, interface and protocol models; the RTL of both
 levels, frozen; the bench, with every run passing at both levels, gate-level
