@@ -76,7 +76,7 @@ flat-timing:
 # Utilization and floorplan targets of the databases handed over
 utilization:
 	LEVEL=scu_link DB=build/scu_link/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	LEVEL=scu DB=build/scu/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=scu DB=build/scu/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -85,7 +85,7 @@ utilization:
 # The partition's views feed the top, so the partition is built and signed
 # off first. Each level's run writes to build/signoff/NAME, where the top's
 # levels check finds the partition's verdict.
-views: eco-scu_link abstract-scu_link final-scu
+views: eco-scu_link abstract-scu_link eco-scu
 
 signoff: views
 	@status=0; \

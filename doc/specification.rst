@@ -101,7 +101,8 @@ adjacent)
 ===================================  ===========  ======================
 
 A scan input or output takes the clock of its chain. Scan outputs are read
-only in shift mode, so in func mode they are timed for hold alone. A
+only in shift mode, and scan inputs are captured only with scan enable high,
+so in func mode both are timed for hold alone. A
 partition's ``clk_link`` chain ends 4.4 ns after its clock edge and about
 3 mm from the top's east edge, which is more than a 5.0 ns budget leaves of
 the period.

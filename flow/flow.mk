@@ -117,12 +117,15 @@ route-%: groute-%
 # declares the cells of its bit-cell kit, which no design places and its GDS
 # does not hold, so they may stay empty.
 LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Parasitics are extracted as sign-off extracts them (extract.tcl), with
+# the kit's OpenRCX rules.
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 final-%: route-%
 	$(STAGE) $(BUILD_ROOT)/$*/final.sha \
-	  "$(BUILD_ROOT)/$*/6_route.odb $(FLOW_DIR)/$*/final.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
-	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final.def $(BUILD_ROOT)/$*/6_final.v $(BUILD_ROOT)/$*/6_final.gds" \
+	  "$(BUILD_ROOT)/$*/6_route.odb $(FLOW_DIR)/$*/final.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final.def $(BUILD_ROOT)/$*/6_final.v $(BUILD_ROOT)/$*/6_final.gds \
+	   $(BUILD_ROOT)/$*/6_final_slow.spef $(BUILD_ROOT)/$*/6_final_fast.spef" \
 	  sh -c 'env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/6_final.log $(FLOW_DIR)/$*/final.tcl && \
 	         $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	           --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_ROOT)/$*/klayout.lyt \
@@ -139,12 +142,17 @@ final-%: route-%
 # -----------------------------------------------------------------------------
 
 # The ECO's database is the partition's signed-off layout and the source of
-# its hand-off views.
+# its hand-off views. It runs two rounds of repair, each on the parasitics
+# that the round before extracted (eco.tcl).
 eco-%: final-%
 	$(STAGE) $(BUILD_ROOT)/$*/eco.sha \
-	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final.spef $(FLOW_DIR)/$*/eco.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/$*/constraints/shift.sdc $(FLOW_DIR)/libraries.tcl" \
-	  "$(BUILD_ROOT)/$*/7_eco.odb $(BUILD_ROOT)/$*/7_eco.def $(BUILD_ROOT)/$*/7_eco.v $(BUILD_ROOT)/$*/7_eco.spef $(BUILD_ROOT)/$*/7_eco.gds" \
-	  sh -c 'env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco.log $(FLOW_DIR)/$*/eco.tcl && \
+	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final_slow.spef $(BUILD_ROOT)/$*/6_final_fast.spef $(FLOW_DIR)/$*/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/$*/constraints/shift.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/7_eco.odb $(BUILD_ROOT)/$*/7_eco.def $(BUILD_ROOT)/$*/7_eco.v $(BUILD_ROOT)/$*/7_eco.spef $(BUILD_ROOT)/$*/7_eco.gds \
+	   $(BUILD_ROOT)/$*/7_eco_slow.spef $(BUILD_ROOT)/$*/7_eco_fast.spef" \
+	  sh -c 'env $(call stage_env,$*) ECO_IN=6_final ECO_OUT=7_eco_1 \
+	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco_1.log $(FLOW_DIR)/$*/eco.tcl && \
+	         env $(call stage_env,$*) ECO_IN=7_eco_1 ECO_OUT=7_eco \
+	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco.log $(FLOW_DIR)/$*/eco.tcl && \
 	         $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	           --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_ROOT)/$*/7_eco_klayout.lyt \
 	           --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_ROOT)/$* \

@@ -12,11 +12,12 @@ TOP_SUMMARY = $(FLOW_DIR)/scu/summary.tcl $(FLOW_DIR)/../scripts/utilization.tcl
 
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# The top is placed and routed against views of the partition's clock-tree
-# database, so that it can start before the partition is routed. The final
-# stage and sign-off read the views of the partition's ECO database, which
-# is the layout handed over.
-LINK_PNR_VIEWS = $(LINK_BUILD)/views_cts
+# The top is placed, routed and balanced against the views of the
+# partition's ECO database, the layout handed over, so that its clk_core tree
+# allows for the insertion delay that the routed partition has. Balanced
+# against the clock-tree database's views, the top missed hold by up to
+# 0.97 ns in sign-off (R21).
+LINK_PNR_VIEWS = $(LINK_VIEWS)
 link_files     = $(1)/scu_link.lef $(1)/scu_link_slow.lib $(1)/scu_link_fast.lib
 link_lefs      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(1)/scu_link.lef
 link_slow_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,11 +36,11 @@ top_env = DESIGN=scu FLOW=$(FLOW_DIR)/scu BUILD=$(TOP_BUILD) COMMON=$(FLOW_DIR) 
 LINK_DEPS ?= yes
 ifeq ($(LINK_DEPS),yes)
 TOP_VIEWS       = abstract-scu_link
-TOP_PNR_VIEWS   = abstract-cts-scu_link
+TOP_PNR_VIEWS   = abstract-scu_link
 endif
 
-.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu \
-        abstract-scu_link abstract-cts-scu_link
+.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu eco-scu \
+        abstract-scu_link
 
 # -----------------------------------------------------------------------------
 # Partition views
@@ -47,24 +48,13 @@ endif
 
 # LEF and Liberty of the partition, one openroad session a corner. With
 # several corners loaded, the fast view would take the slow clock-to-output.
-# Views of the clock-tree database carry the partition's insertion delay,
-# against which the top's tree is balanced.
+# The views carry the partition's insertion delay, against which the top's
+# tree is balanced.
 LINK_SDC      = $(FLOW_DIR)/scu_link/constraints/func.sdc
 LINK_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 abstract_env  = LINK_DB=$(LINK_BUILD)/$(1).odb LINK_STAGE=$(2) LINK_SDC=$(LINK_SDC) \
-                LINK_VIEWS=$(3) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-abstract_in   = $(LINK_BUILD)/$(1).odb $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl
-
-abstract-cts-scu_link: cts-scu_link
-	mkdir -p $(LINK_PNR_VIEWS)
-	$(STAGE) $(LINK_PNR_VIEWS)/slow.sha "$(call abstract_in,5_cts)" \
-	  "$(LINK_PNR_VIEWS)/scu_link_slow.lib $(LINK_PNR_VIEWS)/scu_link.lef" \
-	  env $(call abstract_env,5_cts,cts,$(LINK_PNR_VIEWS)) CORNER=slow LIBS="$(SLOW_LIBS)" \
-	  $(TOP_RUN) -log $(LINK_PNR_VIEWS)/slow.log $(FLOW_DIR)/scu/abstract.tcl
-	$(STAGE) $(LINK_PNR_VIEWS)/fast.sha "$(call abstract_in,5_cts)" \
-	  "$(LINK_PNR_VIEWS)/scu_link_fast.lib" \
-	  env $(call abstract_env,5_cts,cts,$(LINK_PNR_VIEWS)) CORNER=fast LIBS="$(FAST_LIBS)" \
-	  $(TOP_RUN) -log $(LINK_PNR_VIEWS)/fast.log $(FLOW_DIR)/scu/abstract.tcl
+                LINK_VIEWS=$(3) COMMON=$(FLOW_DIR)
+abstract_in   = $(LINK_BUILD)/$(1).odb $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl $(FLOW_DIR)/extract.tcl
 
 abstract-scu_link: eco-scu_link
 	mkdir -p $(LINK_VIEWS)
@@ -160,15 +150,39 @@ route-scu: groute-scu
 # its GDS. The SRAMs' bit-cell frames are empty in their GDS, the partition's
 # two-port ones included.
 LINK_GDS  = $(LINK_BUILD)/7_eco.gds
-final_env = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-            KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+final_env = KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
             STREAM_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" \
             STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LINK_GDS)" \
             STREAM_EMPTY="RM_IHPSG13_1P_BITKIT_16x2_.* RM_IHPSG13_2P_BITKIT_16x2_.*"
 
 final-scu: route-scu $(TOP_VIEWS)
 	$(STAGE) $(TOP_BUILD)/final.sha \
-	  "$(TOP_BUILD)/6_route.odb $(FLOW_DIR)/scu/final.tcl $(TOP_SUMMARY) $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py \
+	  "$(TOP_BUILD)/6_route.odb $(FLOW_DIR)/scu/final.tcl $(FLOW_DIR)/extract.tcl $(TOP_SUMMARY) $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS)" \
-	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/route.png" \
+	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/route.png \
+	   $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef" \
 	  env $(call top_env,$(LINK_VIEWS)) $(final_env) $(TOP_RUN) -log $(TOP_BUILD)/6_final.log $(FLOW_DIR)/scu/final.tcl
+
+# -----------------------------------------------------------------------------
+# Timing and electrical ECO on the routed top
+# -----------------------------------------------------------------------------
+
+# The ECO repairs on sign-off's parasitics in two rounds (eco.tcl), reroutes
+# what it changed and streams the GDS again, with the partitions merged. Its
+# database is the top's signed-off layout.
+eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
+
+eco-scu: final-scu
+	$(STAGE) $(TOP_BUILD)/eco.sha \
+	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
+	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
+	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS)" \
+	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
+	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
+	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
+	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'

@@ -9,18 +9,19 @@ proc setting {name default} {
 }
 
 set mode         [setting MODE func]
-set top_netlist  [setting TOP_NETLIST  $root/build/scu/6_final.v]
+set top_netlist  [setting TOP_NETLIST  $root/build/scu/7_eco.v]
 set link_netlist [setting LINK_NETLIST $root/build/scu_link/7_eco.v]
 set sdc          [setting SDC $root/flow/scu/constraints/$mode.sdc]
 set link_sdc     [setting LINK_SDC $root/flow/scu_link/constraints/$mode.sdc]
 
-# The flow extracts each level once for both corners. Signoff's extraction
-# of each corner is given by the SPEF variables.
+# The flow extracts each level as sign-off does, with maximum RC at the slow
+# and minimum RC at the fast corner. Other parasitics may be given by the
+# SPEF variables.
 set spefs [dict create \
-    slow [list [setting TOP_SPEF_SLOW $root/build/scu/6_final.spef] \
-               [setting LINK_SPEF_SLOW $root/build/scu_link/7_eco.spef]] \
-    fast [list [setting TOP_SPEF_FAST $root/build/scu/6_final.spef] \
-               [setting LINK_SPEF_FAST $root/build/scu_link/7_eco.spef]]]
+    slow [list [setting TOP_SPEF_SLOW $root/build/scu/7_eco_slow.spef] \
+               [setting LINK_SPEF_SLOW $root/build/scu_link/7_eco_slow.spef]] \
+    fast [list [setting TOP_SPEF_FAST $root/build/scu/7_eco_fast.spef] \
+               [setting LINK_SPEF_FAST $root/build/scu_link/7_eco_fast.spef]]]
 set partitions {u_link0 u_link1 u_link2 u_link3}
 
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -4,7 +4,7 @@
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "scu_link"}]
-set signed   [expr {$level eq "scu_link" ? "7_eco" : "6_final"}]
+set signed   7_eco
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$root/build/$level/$signed.odb"}]
 set sdc      [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/flow/$level/constraints/func.sdc"}]
 set views    [expr {[info exists ::env(LINK_VIEWS)] ? $::env(LINK_VIEWS) : "$root/build/scu_link/views"}]
@@ -78,15 +78,16 @@ check database {
 
     # Signoff's SPEF of each corner when given, else the flow's extraction
     # beside the database, else an estimate from placement
-    set flow_spef [file rootname $database].spef
+    set flow_slow [file rootname $database]_slow.spef
+    set flow_fast [file rootname $database]_fast.spef
     if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
         read_spef -corner slow $::env(SPEF_SLOW)
         read_spef -corner fast $::env(SPEF_FAST)
         set parasitics "SPEF $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
-    } elseif {[file isfile $flow_spef]} {
-        read_spef -corner slow $flow_spef
-        read_spef -corner fast $flow_spef
-        set parasitics "SPEF $flow_spef"
+    } elseif {[file isfile $flow_slow] && [file isfile $flow_fast]} {
+        read_spef -corner slow $flow_slow
+        read_spef -corner fast $flow_fast
+        set parasitics "SPEF $flow_slow and $flow_fast"
     } else {
         source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
         set_wire_rc -clock -layer Metal4

@@ -4,7 +4,7 @@
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "scu_link"}]
-set signed   [expr {$level eq "scu_link" ? "7_eco" : "6_final"}]
+set signed   7_eco
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$root/build/$level/$signed.odb"}]
 set liberty  [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) :
                     "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"}]

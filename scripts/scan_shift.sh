@@ -9,10 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${LEVEL:-scu_link}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 out=${OUT_DIR:-$root/build/checks/scan_shift/$level}
-case $level in
-  scu_link) signed=7_eco ;;
-  *)        signed=6_final ;;
-esac
+signed=7_eco
 netlist=${NETLIST:-$root/build/$level/$signed.v}
 chain_report=${CHAINS:-$root/build/$level/reports/scan_chains.rpt}
 link_netlist=${LINK_NETLIST:-$root/build/scu_link/7_eco.v}

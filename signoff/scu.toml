@@ -7,8 +7,8 @@ design  = "designs/scu.json"
 
 [files]
 synth = "build/scu/1_synth.v"
-odb   = "build/scu/6_final.odb"
-gds   = "build/scu/6_final.gds"
+odb   = "build/scu/7_eco.odb"
+gds   = "build/scu/7_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -110,3 +110,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# -----------------------------------------------------------------------------
+# Rule decks
+# -----------------------------------------------------------------------------
+
+# The top's DRC runs the kit's main rules, and leaves out its extra rules as
+# the release bars do above 10,000 cells: on the 9.46 mm2 die two of the
+# extra decks were still running after 1 h 45 min, single-threaded (R21).
+# Each partition's own run checks its layout with both.
+[decks]
+extra_rules = false

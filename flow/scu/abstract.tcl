@@ -25,12 +25,12 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(LINK_SDC)
 
-# The routed partition is extracted, the clock-tree database is estimated
-# from placement.
+# The routed partition is extracted as sign-off extracts it, with this
+# corner's RC; the clock-tree database is estimated from placement.
 source $::env(LAYER_RC)
 if {$::env(LINK_STAGE) eq "eco"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(COMMON)/extract.tcl
+  extract_corners $views_dir/scu_link.spef $corner
 } else {
   estimate_parasitics -placement
 }

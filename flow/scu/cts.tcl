@@ -263,30 +263,44 @@ proc partition_lag {trunk} {
   return [expr {[mean_clock_arrival clk_core slow] - $total / $count}]
 }
 
-# Loads of the clk_core port on one side: the trunk root or the rest
+# Loads of the clk_core port on one side: the head of the partition trunk
+# or the rest
 proc side_loads {trunk_side} {
-  global block
+  global block trunk_head
   set loads {}
   foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
     set name [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && ($name eq "clk_core_trunk_root") == $trunk_side} {
+    if {[$iterm isInputSignal] && ($name eq $trunk_head) == $trunk_side} {
       lappend loads $name/[[$iterm getMTerm] getName]
     }
   }
   return $loads
 }
 
-# The first buffer gives the step, which sets how many more follow.
+# The first buffer gives the step, which sets how many more follow. A buffer
+# on the trunk side becomes the trunk's head, and insert_buffer adds a number
+# to the name that it is given, so the new head is found among the port's
+# loads.
 estimate_parasitics -placement
+set trunk_head clk_core_trunk_root
 set added 0
 set lag   [partition_lag $core_trunk]
 while {abs($lag) > 0.05} {
   set count [expr {$added ? max(1, int(round(abs($lag) / $step))) : 1}]
   for {set index 0} {$index < $count} {incr index} {
-    set head [lindex [side_loads [expr {$lag > 0}]] 0]
-    lassign [[[ord::get_db_block] findITerm $head] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [side_loads [expr {$lag > 0}]] \
+    set trunk_side [expr {$lag > 0}]
+    set before [lmap iterm [[[$block findBTerm clk_core] getNet] getITerms] {[$iterm getInst] getName}]
+    set head [lindex [side_loads $trunk_side] 0]
+    lassign [[$block findITerm $head] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [side_loads $trunk_side] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_core_balance_$added
+    if {$trunk_side} {
+      foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+        if {[[$iterm getInst] getName] ni $before} {
+          set trunk_head [[$iterm getInst] getName]
+        }
+      }
+    }
     incr added
   }
   estimate_parasitics -placement

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW)/constraints/func.sdc
 source $::env(LAYER_RC)
 source $::env(FLOW)/summary.tcl
+source $::env(COMMON)/extract.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -26,10 +27,9 @@ write_verilog $::env(BUILD)/6_final.v
 # Parasitics and reports
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/6_final.spef
-read_spef $::env(BUILD)/6_final.spef
+# Sign-off's extraction, with maximum RC at the slow and minimum RC at the
+# fast corner
+extract_corners $::env(BUILD)/6_final.spef {slow fast}
 
 report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/final_setup.rpt
 report_checks -path_delay max -group_path_count 1 -corner slow -fields {slew cap fanout} >> $reports/final_setup.rpt

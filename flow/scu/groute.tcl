@@ -100,7 +100,16 @@ step_done "global route"
 # estimated only afterwards, because an estimate made before the repair is
 # rejected by the next one (EST-0104).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement -verbose
+
+# The repair fixes its diodes in place (FIRM), so the legalizer never moves
+# them, and in the R25 trial two landed where its blocked-layer check failed
+# (DPL-0010). They are released, and the first repair round's detailed
+# placement legalizes them, inside its incremental global route.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 step_done "antenna repair"
 
 # -----------------------------------------------------------------------------

@@ -170,12 +170,51 @@ proc blocks_free_track {box} {
   return 0
 }
 
-proc landing {y} {
+# A landing is the nearest track of the group, except beside a memory's pin
+# edge. The R24 trial route left six markers where a column's Metal2 wire
+# climbed from the rail into the last row below the descriptor memory, among
+# the wires to the memory's pins. A stack within 8 um (the last row and the
+# halo) of a memory therefore lands on the track farthest from it. The
+# partitions' edges had no markers and keep the nearest track.
+set memory_reach [dbu 8.0]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "scu_link"} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The memory whose edge lies within reach of a stack at x and y, or {}
+proc near_memory {x y} {
+  global memory_boxes memory_reach column_pitch half_width
+  set x_reach [expr {$column_pitch + $half_width}]
+  foreach box $memory_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $x_reach && $x < $x1 + $x_reach && $y > $y0 - $memory_reach && $y < $y1 + $memory_reach} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc landing {x y} {
   global period track_pitch
   set base [expr {$period * ($y / $period)}]
-  set best {}
+  set candidates {}
   foreach track {-3 2 3 7} {
-    set candidate [expr {$base + $track * $track_pitch}]
+    lappend candidates [expr {$base + $track * $track_pitch}]
+  }
+  set memory [near_memory $x $y]
+  if {$memory ne {}} {
+    lassign $memory x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    return [lindex [lsort -integer -command [list apply {{centre a b} {
+      expr {abs($b - $centre) - abs($a - $centre)}
+    }} $centre] $candidates] 0]
+  }
+  set best {}
+  foreach candidate $candidates {
     if {$best eq {} || abs($candidate - $y) < abs($best - $y)} {
       set best $candidate
     }
@@ -229,7 +268,7 @@ foreach net {VDD VSS} {
     if {!$rail || !$blocked} continue
 
     lassign $position x y
-    set land [landing $y]
+    set land [landing $x $y]
     foreach box $boxes {
       odb::dbSBox_destroy $box
     }

@@ -1,45 +1,42 @@
 # =============================================================================
-# eco.tcl - scu_link timing repair on the routed block
+# eco.tcl - one round of scu_link timing repair on the routed block
 # =============================================================================
 
-source $::env(COMMON)/libraries.tcl
-read_db $::env(BUILD)/6_final.odb
+# A round reads ECO_IN (a database with its SPEF of each corner) and writes
+# ECO_OUT with the same, and reports under the name ECO_OUT. Nets that a
+# round creates carry no parasitics until the block is extracted again, so
+# the stage runs two rounds: the first R25 round expected +0.21 ns of setup
+# slack and its extraction read -0.30 ns. Extraction drops the router's
+# patches, so each round is a session of its own that writes its database
+# before it extracts.
 
-# The final stage extracts once with the rules' single corner, so the same
-# parasitics are read for both Liberty corners. The constraints follow them,
-# because the port delays start from the mean clock arrival.
-read_spef -corner slow $::env(BUILD)/6_final.spef
-read_spef -corner fast $::env(BUILD)/6_final.spef
+source $::env(COMMON)/libraries.tcl
+set eco_in  $::env(BUILD)/$::env(ECO_IN)
+set eco_out $::env(BUILD)/$::env(ECO_OUT)
+read_db $eco_in.odb
+
+# Parasitics are extracted as sign-off extracts them, with maximum RC at the
+# slow and minimum RC at the fast corner, so the repair sees sign-off's
+# parasitics. The constraints follow them, because the port delays start
+# from the mean clock arrival.
+read_spef -corner slow ${eco_in}_slow.spef
+read_spef -corner fast ${eco_in}_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW)/constraints/func.sdc
 source $::env(LAYER_RC)
 source $::env(FLOW)/padding.tcl
 source $::env(FLOW)/summary.tcl
+source $::env(COMMON)/extract.tcl
+source $::env(COMMON)/eco_lib.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(BUILD)/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-set summary [open $reports/eco_before.rpt w]
+set name    [file tail $eco_out]
+set summary [open $reports/${name}_before.rpt w]
 write_timing_summary $summary
 close $summary
-
-# Signature of each signal net: its pins with their cells, masters and
-# places. A net whose signature changes is rerouted.
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                              [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -67,9 +64,11 @@ set cells_before [llength [$block getInsts]]
 # that way, so setup is repaired to 0.15 ns. Buffer removal is left out,
 # because its slew estimate builds a tree from the stored global routes,
 # which on this block reach only one of a net's four pins once its antenna
-# diode is in, and the repair then stops with RSZ-0074.
+# diode is in, and the repair then stops with RSZ-0074. Drivers that
+# repair_design leaves over their limits are sized up (eco_lib.tcl).
 unset_case_analysis [get_ports scan_en]
 repair_design
+set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 
@@ -80,17 +79,7 @@ repair_timing -hold -hold_margin 0.03
 # No cell is locked, because the legalizer keeps no padding clear beside a
 # locked cell. Nets of every cell that moves are rerouted below.
 detailed_placement
-
-set signatures_after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $signatures_after {
-    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
+set rerouted    [destroy_changed_wires $block $signatures_before]
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # -----------------------------------------------------------------------------
@@ -100,7 +89,7 @@ set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 global_route -end_incremental
 
 set route_options [list \
-    -output_drc $reports/eco_drc.rpt \
+    -output_drc $reports/${name}_drc.rpt \
     -verbose    1]
 
 set start [clock seconds]
@@ -113,7 +102,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
     detailed_route {*}$route_options
     incr antenna_rounds
 }
-check_antennas -report_file $reports/eco_antenna.rpt
+check_antennas -report_file $reports/${name}_antenna.rpt
 set antenna_nets [check_antennas]
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -126,39 +115,29 @@ set placement_check [expr {[catch {check_placement -verbose} placement_message] 
 
 # Extraction drops the router's patches from the database, so the layout is
 # written first.
-write_db      $::env(BUILD)/7_eco.odb
-write_def     $::env(BUILD)/7_eco.def
-write_verilog $::env(BUILD)/7_eco.v
+write_db      $eco_out.odb
+write_def     $eco_out.def
+write_verilog $eco_out.v
 
 # -----------------------------------------------------------------------------
 # Extracted timing, functional mode
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/7_eco.spef
-read_spef -corner slow $::env(BUILD)/7_eco.spef
-read_spef -corner fast $::env(BUILD)/7_eco.spef
+extract_corners $eco_out.spef {slow fast}
 read_sdc $::env(FLOW)/constraints/func.sdc
 
-report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/eco_setup.rpt
-report_checks -path_delay max -group_path_count 1 -corner slow -fields {slew cap fanout} >> $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -corner slow -format end > $reports/eco_hold.rpt
-report_checks -path_delay min -group_path_count 10 -corner fast -format end >> $reports/eco_hold.rpt
-report_checks -path_delay min -group_path_count 1 -corner fast >> $reports/eco_hold.rpt
-report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/${name}_setup.rpt
+report_checks -path_delay max -group_path_count 1 -corner slow -fields {slew cap fanout} >> $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner slow -format end > $reports/${name}_hold.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format end >> $reports/${name}_hold.rpt
+report_checks -path_delay min -group_path_count 1 -corner fast >> $reports/${name}_hold.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/${name}_electrical.rpt
 
-set violations 0
-set drc [open $reports/eco_drc.rpt]
-foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $drc
+set violations [route_markers $reports/${name}_drc.rpt]
 
-set summary [open $reports/eco_summary.rpt w]
+set summary [open $reports/${name}_summary.rpt w]
 puts $summary [format "%-22s %10d" "cells added" $cells_added]
+puts $summary [format "%-22s %10d" "drivers upsized" $upsized]
 puts $summary [format "%-22s %10d" "nets rerouted" $rerouted]
 puts $summary [format "%-22s %10d s" "detailed route" $route_seconds]
 puts $summary [format "%-22s %10d" "router violations" $violations]
@@ -175,8 +154,8 @@ write_timing_summary $summary
 # The shift constraints redefine the clocks and override every mode,
 # delay and bound that the functional ones set, so they are read on top.
 read_sdc $::env(FLOW)/constraints/shift.sdc
-report_checks -path_delay min -group_path_count 10 -corner slow -format end > $reports/eco_shift_hold.rpt
-report_checks -path_delay min -group_path_count 10 -corner fast -format end >> $reports/eco_shift_hold.rpt
+report_checks -path_delay min -group_path_count 10 -corner slow -format end > $reports/${name}_shift_hold.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format end >> $reports/${name}_shift_hold.rpt
 puts $summary "shift mode"
 write_timing_summary $summary
 write_area_summary $summary

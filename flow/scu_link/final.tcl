@@ -5,6 +5,7 @@
 source $::env(COMMON)/libraries.tcl
 read_db $::env(BUILD)/6_route.odb
 source $::env(FLOW)/summary.tcl
+source $::env(COMMON)/extract.tcl
 
 set reports $::env(BUILD)/reports
 
@@ -22,12 +23,9 @@ write_verilog $::env(BUILD)/6_final.v
 # Extracted timing
 # -----------------------------------------------------------------------------
 
-# One set of rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/6_final.spef
-read_spef -corner slow $::env(BUILD)/6_final.spef
-read_spef -corner fast $::env(BUILD)/6_final.spef
+# Sign-off's extraction, with maximum RC at the slow and minimum RC at the
+# fast corner
+extract_corners $::env(BUILD)/6_final.spef {slow fast}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW)/constraints/func.sdc

@@ -111,13 +111,21 @@ set_output_delay {*}$ring_side -max 16.0 $ring_outputs
 set_output_delay {*}$ring_side -min 0.0  $ring_outputs
 
 # -----------------------------------------------------------------------------
-# Scan outputs
+# Scan ports
 # -----------------------------------------------------------------------------
 
 # Scan outputs are sampled only in shift mode, which shift.sdc times with a
 # 16 ns output budget. In functional mode they carry no data that anything
 # captures, so their setup check is cut and their hold check is kept.
 set_false_path -setup -to [get_ports scan_out*]
+
+# Scan inputs reach only the scan data pins of the chains' first flops, at
+# both levels. Functional mode holds scan_en at 0, so every scan flop
+# captures its functional data pin and no scan input is ever captured: their
+# setup check is cut and their hold check is kept. shift.sdc times them with
+# a 16 ns input budget. Flat timing of both levels read -2.926 ns here
+# (R21), from a 5.0 ns clk_link budget after 4.4 ns of partition insertion.
+set_false_path -setup -from [get_ports scan_in*]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

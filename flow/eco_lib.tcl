@@ -1,0 +1,132 @@
+# =============================================================================
+# eco_lib.tcl - procedures of the ECO stages of both levels
+# =============================================================================
+
+# Signature of each signal net: its pins with their cells, masters and
+# places. A net whose signature changes is rerouted.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Destroys the wires of every net whose signature differs from before, and
+# returns how many nets are to be rerouted.
+proc destroy_changed_wires {block before} {
+  set count 0
+  dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+# A pin's name as the timer's commands take it: brackets escaped, as the
+# database keeps them in a name that synthesis flattened
+proc sta_name {iterm} {
+  set name [[$iterm getInst] getName]
+  if {![string match {*\\\[*} $name]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  return $name/[[$iterm getMTerm] getName]
+}
+
+# Router markers in a report of detailed_route
+proc route_markers {report} {
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Buffers and inverters that drive more than their capacitance limit, or
+# whose loads see more than the slew limit, take the next stronger size, and
+# a memory's read pin in that state gets a buffer beside it, which takes
+# every load. repair_design leaves such drivers where it cannot rebuffer a
+# routed net (RSZ-0075): the R25 ECO left a sg13g2_buf_1 driving 0.42 pF
+# through 1.66 ns on the worst path. The report of the violators is read
+# back, and a line that names a pin which the database does not hold stops
+# the stage. Returns the number of cells sized and buffers added.
+proc upsize_overloaded {block report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set slash [string last / $pin]
+    # The database keeps the brackets of a name escaped, the report not.
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "upsize_overloaded: no instance for $pin in $report"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "upsize_overloaded: no pin $pin in $report"
+    }
+    if {![$iterm isOutputSignal]} {
+      if {[$iterm getNet] eq "NULL"} continue
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} continue
+      set iterm $driver
+    }
+    if {[lsearch -exact $drivers $iterm] < 0} {
+      lappend drivers $iterm
+    }
+  }
+
+  set db [ord::get_db]
+  set sized {}
+  set buffered 0
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set loads {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [get_pins [sta_name $other]]
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {![llength $loads] || !$found} continue
+      # Without names the command crashes on a net with one load.
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_read_buffer_$buffered -net_name eco_read_net_$buffered
+      incr buffered
+      continue
+    }
+    if {[lsearch -exact $sized $inst] >= 0} continue
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+    set next [dict get {1 4 2 8 4 8 8 16 16 16} $size]
+    set master [$db findMaster sg13g2_${kind}_$next]
+    if {$next == $size || $master eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $inst swapMaster $master
+    lappend sized $inst
+  }
+  return [expr {[llength $sized] + $buffered}]
+}

@@ -1,0 +1,167 @@
+# =============================================================================
+# eco.tcl - one round of scu timing and electrical repair on the routed top
+# =============================================================================
+
+# A round reads ECO_IN (a database with its SPEF of each corner) and writes
+# ECO_OUT with the same, and reports under the name ECO_OUT. As in the
+# partition, the stage runs two rounds, since nets that a round creates carry
+# no parasitics until the block is extracted again, and each round is a
+# session of its own, since extraction drops the router's patches.
+
+source $::env(COMMON)/libraries.tcl
+set eco_in  $::env(BUILD)/$::env(ECO_IN)
+set eco_out $::env(BUILD)/$::env(ECO_OUT)
+set name    [file tail $eco_out]
+read_db $eco_in.odb
+
+# Parasitics are extracted as sign-off extracts them, with maximum RC at the
+# slow and minimum RC at the fast corner, so the repair sees sign-off's
+# parasitics. The constraints follow them, because the port delays start
+# from the mean clock arrival.
+read_spef -corner slow ${eco_in}_slow.spef
+read_spef -corner fast ${eco_in}_fast.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW)/constraints/func.sdc
+source $::env(LAYER_RC)
+source $::env(FLOW)/summary.tcl
+source $::env(COMMON)/extract.tcl
+source $::env(COMMON)/eco_lib.tcl
+source $::env(COMMON)/scu_link/padding.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(BUILD)/reports
+set started [clock seconds]
+
+proc step_done {name} {
+  global started
+  puts [format "Step %-20s done at %5d s" $name [expr {[clock seconds] - $started}]]
+}
+
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+write_summary ${name}_before
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Filler would block every new cell, and goes back in after routing.
+remove_fillers
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+set signatures_before [net_signatures $block]
+set cells_before [llength [$block getInsts]]
+
+# Slew and capacitance first: with sign-off's parasitics the long wires of
+# the strip load their drivers beyond the limits that the placement estimate
+# kept. repair_design skips nets under case analysis, so scan_en and
+# test_mode are released for it, as in the tree stage. Drivers that it
+# leaves over their limits are sized up (eco_lib.tcl).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+step_done "electrical repair"
+
+# Nets that the repair creates carry no parasitics until the block is
+# extracted again, so setup is repaired to 0.15 ns, as in the partition's
+# ECO, whose first round lost 0.1 ns of the slack it expected that way.
+# Buffer removal is left out for the same reason as there (RSZ-0074).
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
+step_done "setup repair"
+
+# Hold is repaired once in each state of scan enable. With the enable high,
+# the scan inputs are timed as they are in shift mode.
+repair_timing -hold -hold_margin 0.03
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports scan_en]
+step_done "hold repair"
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# No cell is locked, because the legalizer keeps no padding clear beside a
+# locked cell. Nets of every cell that moves are rerouted below.
+detailed_placement
+
+set rerouted [destroy_changed_wires $block $signatures_before]
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+step_done "legalization"
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+global_route -end_incremental
+
+set route_options [list \
+  -output_drc           $reports/${name}_drc.rpt \
+  -drc_report_iter_step 1 \
+  -droute_end_iter      8 \
+  -verbose              1]
+
+set start [clock seconds]
+detailed_route {*}$route_options
+set route_seconds [expr {[clock seconds] - $start}]
+step_done "detailed route"
+
+set markers [route_markers $reports/${name}_drc.rpt]
+
+# Diodes go in only on a route without markers, since each round reruns
+# every iteration of the router while markers remain.
+set antenna_rounds 0
+while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route {*}$route_options
+  set markers [route_markers $reports/${name}_drc.rpt]
+  incr antenna_rounds
+}
+check_antennas -report_file $reports/${name}_antenna.rpt
+set antenna_nets [check_antennas]
+step_done "antenna repair"
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set placement_check [expr {[catch {check_placement -verbose} message] ? "failed: [string map {"\n" " "} $message]" : "passed"}]
+step_done "filler"
+
+# -----------------------------------------------------------------------------
+# Layout, parasitics and reports
+# -----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written first.
+write_db      $eco_out.odb
+write_def     $eco_out.def
+write_verilog $eco_out.v
+
+extract_corners $eco_out.spef {slow fast}
+read_sdc $::env(FLOW)/constraints/func.sdc
+
+report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/${name}_setup.rpt
+report_checks -path_delay max -group_path_count 1 -corner slow -fields {slew cap fanout} >> $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format end > $reports/${name}_hold.rpt
+report_checks -path_delay min -group_path_count 10 -corner slow -format end >> $reports/${name}_hold.rpt
+report_checks -path_delay min -group_path_count 1 -corner fast >> $reports/${name}_hold.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/${name}_electrical.rpt
+write_summary $name
+
+set summary [open $reports/${name}_summary.rpt a]
+puts $summary [format "%-22s %12d" "cells added" $cells_added]
+puts $summary [format "%-22s %12d" "drivers upsized" $upsized]
+puts $summary [format "%-22s %12d" "nets rerouted" $rerouted]
+puts $summary [format "%-22s %12d s" "detailed route" $route_seconds]
+puts $summary [format "%-22s %12d" "router markers" $markers]
+puts $summary [format "%-22s %12d" "antenna rounds" $antenna_rounds]
+puts $summary [format "%-22s %12d" "antenna nets" $antenna_nets]
+puts $summary [format "%-22s %s" "placement check" $placement_check]
+close $summary
