@@ -44,6 +44,25 @@ proc sta_name {iterm} {
   return $name/[[$iterm getMTerm] getName]
 }
 
+# The database's pin of a name that the timer reports, or an error. The
+# database keeps the brackets of a flattened name escaped, the reports not.
+proc find_iterm {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance for $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "no pin $name"
+  }
+  return $iterm
+}
+
 # Router markers in a report of detailed_route
 proc route_markers {report} {
   set file [open $report]
@@ -69,20 +88,7 @@ proc upsize_overloaded {block report} {
   set drivers {}
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-    set slash [string last / $pin]
-    # The database keeps the brackets of a name escaped, the report not.
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "upsize_overloaded: no instance for $pin in $report"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} {
-      error "upsize_overloaded: no pin $pin in $report"
-    }
+    set iterm [find_iterm $block $pin]
     if {![$iterm isOutputSignal]} {
       if {[$iterm getNet] eq "NULL"} continue
       set driver ""
@@ -129,4 +135,67 @@ proc upsize_overloaded {block report} {
     lappend sized $inst
   }
   return [expr {[llength $sized] + $buffered}]
+}
+
+# Register clock pins whose slew at the slow corner exceeds LIMIT get a
+# clock buffer of their own near them, one for each leaf net, which takes
+# those of them that lie more than 100 um from the leaf's driver off the
+# leaf (all of them where none does). The tree builder hung single far registers on
+# leaves of a gated clock: region_write_data[6] of link 2 sits 360 um from
+# its leaf buffer, and sign-off read a clock slew of 245 ps at the typical
+# corner there (limit 150 ps), 0.39 ns at the slow corner. Returns the
+# number of buffers added. A memory's clock pin stays on its leaf, since its
+# read path binds.
+proc split_far_clock_pins {block limit} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [find_iterm $block [get_full_name $pin]]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "split_far_clock_pins: no net at [get_full_name $pin]"
+    }
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set reach [ord::microns_to_dbu 100]
+  dict for {net iterms} $groups {
+    # The pins more than 100 um from the leaf's driver go to the new buffer,
+    # since the leaf's near pins recover once the long wire is off it.
+    set driver_xy {}
+    foreach other [[[lindex $iterms 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_xy [lrange [$other getAvgXY] 1 2]
+      }
+    }
+    if {$driver_xy ne {}} {
+      lassign $driver_xy dx dy
+      set far {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far]} {
+        set iterms $far
+      }
+    }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend loads [get_pins [sta_name $iterm]]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name eco_clock_buffer_$added -net_name eco_clock_net_$added
+    puts [format "clock pins: %d of net %s get eco_clock_buffer_%d" $count $net $added]
+    incr added
+  }
+  return $added
 }

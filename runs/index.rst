@@ -61,6 +61,8 @@ R22     c50d76d     both        bench,        -                       -         
 R23     0b49bd8     both        reset check   -                       -            -            -           -      36 of 36 outputs known       ``r23_reset_x_syntax.rst``
 R24     c628da8     scu         routed,       -0.684 / -0.018 /       -            -0.193 ns    0           6      56.2% of the strip           ``r24_top_grid_stacks.rst``
                                 grid trial    +21.0 (flow)
+R25     1097d49     scu_link    ECO, two      +0.510 / +0.165 / -     0            +0.027 ns    0           0      562,145 µm², 57.6%           ``r25_link_eco_signoff_rc.rst``
+                                rounds        (sign-off's RC)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -62,6 +62,12 @@ set cells_before [llength [$block getInsts]]
 # kept. repair_design skips nets under case analysis, so scan_en and
 # test_mode are released for it, as in the tree stage. Drivers that it
 # leaves over their limits are sized up (eco_lib.tcl).
+# Sign-off holds clock pins to 150 ps of slew at the typical corner, which
+# the slow corner reads about 1.6 times larger (0.39 ns against 245 ps at
+# the partition's worst pin in R25), so pins over 0.22 ns there get a clock
+# buffer of their own before the timing repair (eco_lib.tcl).
+set clock_buffers [split_far_clock_pins $block 0.22]
+
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
@@ -118,9 +124,28 @@ set markers [route_markers $reports/${name}_drc.rpt]
 
 # Diodes go in only on a route without markers, since each round reruns
 # every iteration of the router while markers remain.
+# repair_antennas places its diodes itself, and in the routed trial of R26
+# one stood over a column of the grid's offset stacks, which the placement
+# check reports as a blocked layer (DPL-0010). The legalizer then moves such
+# diodes, and the nets whose pins moved are routed again.
+proc legalize_diodes {block} {
+  global_route -start_incremental
+  set before [net_signatures $block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  set moved [destroy_changed_wires $block $before]
+  global_route -end_incremental
+  puts "antenna diodes legalized: $moved nets to route again"
+}
+
 set antenna_rounds 0
 while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  legalize_diodes $block
   detailed_route {*}$route_options
   set markers [route_markers $reports/${name}_drc.rpt]
   incr antenna_rounds
@@ -158,6 +183,7 @@ write_summary $name
 set summary [open $reports/${name}_summary.rpt a]
 puts $summary [format "%-22s %12d" "cells added" $cells_added]
 puts $summary [format "%-22s %12d" "drivers upsized" $upsized]
+puts $summary [format "%-22s %12d" "clock buffers" $clock_buffers]
 puts $summary [format "%-22s %12d" "nets rerouted" $rerouted]
 puts $summary [format "%-22s %12d s" "detailed route" $route_seconds]
 puts $summary [format "%-22s %12d" "router markers" $markers]

@@ -66,6 +66,12 @@ set cells_before [llength [$block getInsts]]
 # which on this block reach only one of a net's four pins once its antenna
 # diode is in, and the repair then stops with RSZ-0074. Drivers that
 # repair_design leaves over their limits are sized up (eco_lib.tcl).
+# Sign-off holds clock pins to 150 ps of slew at the typical corner, which
+# the slow corner reads about 1.6 times larger (0.39 ns against 245 ps at
+# the partition's worst pin in R25), so pins over 0.22 ns there get a clock
+# buffer of their own before the timing repair (eco_lib.tcl).
+set clock_buffers [split_far_clock_pins $block 0.22]
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
@@ -138,6 +144,7 @@ set violations [route_markers $reports/${name}_drc.rpt]
 set summary [open $reports/${name}_summary.rpt w]
 puts $summary [format "%-22s %10d" "cells added" $cells_added]
 puts $summary [format "%-22s %10d" "drivers upsized" $upsized]
+puts $summary [format "%-22s %10d" "clock buffers" $clock_buffers]
 puts $summary [format "%-22s %10d" "nets rerouted" $rerouted]
 puts $summary [format "%-22s %10d s" "detailed route" $route_seconds]
 puts $summary [format "%-22s %10d" "router violations" $violations]
