@@ -61,8 +61,11 @@ R22     c50d76d     both        bench,        -                       -         
 R23     0b49bd8     both        reset check   -                       -            -            -           -      36 of 36 outputs known       ``r23_reset_x_syntax.rst``
 R24     c628da8     scu         routed,       -0.684 / -0.018 /       -            -0.193 ns    0           6      56.2% of the strip           ``r24_top_grid_stacks.rst``
                                 grid trial    +21.0 (flow)
-R25     1097d49     scu_link    ECO, two      +0.510 / +0.165 / -     0            +0.027 ns    0           0      562,145 µm², 57.6%           ``r25_link_eco_signoff_rc.rst``
+R25     00c751f     scu_link    ECO, two      +0.513 / +0.190 / -     0            +0.027 ns    0           0      562,235 µm², 57.6%           ``r25_link_eco_signoff_rc.rst``
                                 rounds        (sign-off's RC)
+R26     00c751f     scu_link    sign-off,     +0.190 (signoff)        0            +0.027 ns    0           0      562,235 µm², 57.6%           ``r26_link_signoff_pass.rst``
+                                recorded,
+                                PASS
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -9,13 +9,15 @@ R25: partition ECO on sign-off's parasitics
 1. Runs
 =======
 
-``make eco-scu_link NUM_CORES=8`` at ``1097d49``, from the routed partition
-of R16, three times while the stage took its present form:
+``make eco-scu_link NUM_CORES=8`` from the routed partition of R16, four
+times while the stage took its present form:
 
 * the final stage alone, with the new extraction;
 * one ECO round on those parasitics (the stage of R17 with the new
   extraction);
-* the committed stage, two rounds, 1,670 s.
+* two rounds, at ``1097d49`` (1,670 s);
+* two rounds with the clock-pin step, at ``00c751f`` (1,787 s), whose
+  database is the one handed over.
 
 2. Diagnosis
 ============
@@ -56,27 +58,42 @@ because it could not rebuffer the routed net:
 * Two rounds, each a session of its own on the parasitics that the round
   before extracted, since nets that a round creates carry none until then,
   and extraction drops the router's patches.
+* Sign-off's clock check then failed alone: 245 ps of clock slew at the
+  typical corner (limit 150 ps) at 12 ``region_write_data`` registers of
+  link 2. The tree builder had hung single registers on leaves of the
+  gated ``hold_clk`` up to 360 µm from their leaf buffer (a ``sg13g2_buf_4``
+  at y = 552 µm driving three registers beside it and one at y = 193 µm).
+  Register clock pins over 0.22 ns of slew at the slow corner, which reads
+  about 1.6 times the typical (0.39 ns against 245 ps at the worst pin), now
+  get a ``sg13g2_buf_8`` of their own before the timing repair. The first
+  round added three such buffers and the second three more, since the first
+  ones stood beside the far registers and left the long wire on the leaf.
 
 4. Results
 ==========
 
-Flow's figures after each round, with the new extraction:
+Flow's figures after each round of the handed-over run, with the new
+extraction (the run at ``1097d49`` ended at +0.165 ns and +0.027 ns):
 
 =====================  ===============  ===============  ===============
 Figure                 before           round 1          round 2
 =====================  ===============  ===============  ===============
-clk_link setup         -1.041 ns        -0.097 ns        +0.165 ns
-clk_core setup         +0.144 ns        +0.510 ns        +0.510 ns
-hold, fast corner      -0.161 ns        +0.008 ns        +0.027 ns
-hold, slow corner      -0.175 ns        +0.104 ns        +0.101 ns
-cells added            -                150              22
-drivers sized up       -                8                1
-nets rerouted          -                1,044            111
+clk_link setup         -1.041 ns        -0.044 ns        +0.190 ns
+clk_core setup         +0.144 ns        +0.511 ns        +0.513 ns
+hold, fast corner      -0.161 ns        +0.004 ns        +0.027 ns
+hold, slow corner      -0.175 ns        +0.102 ns        +0.099 ns
+cells added            -                153              20
+drivers sized up       -                8                0
+clock buffers          -                3                3
+nets rerouted          -                1,055            105
 router markers         -                0                0
 antenna nets           -                0                0
 =====================  ===============  ===============  ===============
 
-The routed partition has 25,535 cells, 562,145 µm² of cell area and
+A sign-off run of clocks, slack, electrical, placement and antenna alone
+(``--only``) then passed each of them.
+
+The routed partition has 25,537 cells, 562,235 µm² of cell area and
 57.6% utilization. Its electrical report leaves one item, the fanout of 9
 on a counter's clock net, whose ninth pin is an antenna diode. The
 placement check reports one padding exception beside

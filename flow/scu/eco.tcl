@@ -142,8 +142,12 @@ proc legalize_diodes {block} {
   puts "antenna diodes legalized: $moved nets to route again"
 }
 
+# Each antenna round reruns the router's first passes over the whole top
+# (23 min for the first ECO round of R26), so diodes go in only in the last
+# round (ECO_LAST = 1), after which nothing else is rerouted.
 set antenna_rounds 0
-while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
+set last_round [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) eq "1"}]
+while {$last_round && $markers == 0 && [check_antennas] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   legalize_diodes $block
   detailed_route {*}$route_options
