@@ -11,7 +11,6 @@
 source $::env(COMMON)/libraries.tcl
 set eco_in  $::env(BUILD)/$::env(ECO_IN)
 set eco_out $::env(BUILD)/$::env(ECO_OUT)
-set name    [file tail $eco_out]
 read_db $eco_in.odb
 
 # Parasitics are extracted as sign-off extracts them, with maximum RC at the
@@ -27,6 +26,9 @@ source $::env(FLOW)/summary.tcl
 source $::env(COMMON)/extract.tcl
 source $::env(COMMON)/eco_lib.tcl
 source $::env(COMMON)/scu_link/padding.tcl
+
+# Named after the sourced scripts, since padding.tcl leaves a global name.
+set name    [file tail $eco_out]
 
 set block   [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -70,7 +72,13 @@ set clock_buffers [split_far_clock_pins $block 0.22]
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+# In the second round of R27 repair_design stopped on a net whose stored
+# global route reached one of its seven pins (RSZ-0074). Such a stop is
+# written to the summary, and the round goes on with the next steps.
+set stops {}
+if {[catch {repair_design} message]} {
+  lappend stops "repair_design: $message"
+}
 set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -80,7 +88,9 @@ step_done "electrical repair"
 # extracted again, so setup is repaired to 0.15 ns, as in the partition's
 # ECO, whose first round lost 0.1 ns of the slack it expected that way.
 # Buffer removal is left out for the same reason as there (RSZ-0074).
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
+if {[catch {repair_timing -setup -setup_margin 0.15 -skip_buffer_removal} message]} {
+  lappend stops "repair_timing -setup: $message"
+}
 step_done "setup repair"
 
 # Hold is repaired once in each state of scan enable. With the enable high,
@@ -194,4 +204,7 @@ puts $summary [format "%-22s %12d" "router markers" $markers]
 puts $summary [format "%-22s %12d" "antenna rounds" $antenna_rounds]
 puts $summary [format "%-22s %12d" "antenna nets" $antenna_nets]
 puts $summary [format "%-22s %s" "placement check" $placement_check]
+foreach stop $stops {
+  puts $summary [format "%-22s %s" "repair stopped" $stop]
+}
 close $summary
