@@ -88,6 +88,13 @@ to     = ["u_link*.rst_link_n", "u_link*.rst_core_n"]
 modes  = ["func"]
 reason = "each partition releases its reset ports through its own synchronizers, which the partition's sign-off checks"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_link*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only the scan data pins of the chains' first flops, which capture them only with scan_en high; functional mode holds scan_en at 0, so func.sdc cuts their setup check, which makes them asynchronous here; shift mode times them against their chain's clock"
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
