@@ -66,6 +66,11 @@ R25     00c751f     scu_link    ECO, two      +0.513 / +0.190 / -     0         
 R26     00c751f     scu_link    sign-off,     +0.190 (signoff)        0            +0.027 ns    0           0      562,235 µm², 57.6%           ``r26_link_signoff_pass.rst``
                                 recorded,
                                 PASS
+R27     9a1870f     scu         routed, ECO   -0.096 / -0.619 /       -0.353 ns    +0.031 ns    0           0      1.24 mm², 56.3% of the       ``r27_top_route_eco.rst``
+                                two rounds,   +21.768 (sign-off's                                                  strip
+                                GDS           RC)
+R28     e105b1b     scu         sign-off,     -0.096 / -0.619 /       -0.353 ns    +0.031 ns    0           0      1.24 mm², 56.3% of the       ``r28_top_signoff.rst``
+                                recorded      - (signoff)                                                          strip
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -68,7 +68,9 @@ on long nets whose drivers the repair had sized for the estimate. After the
 first round the worst path ran through ``fanout33349``, a ``sg13g2_buf_1``
 that the round's own repair_design had added, driving 0.32 pF with a
 2.0 ns slew, since its new net carried no parasitics then. The second round
-sizes such drivers up.
+sizes such drivers up. The routed top after the ECO has 65,373 cells,
+1,243,260 µm² of cell area and 56.3% of the strip; its placement check
+passed.
 
 The second round's repair stopped early:
 
@@ -81,9 +83,43 @@ The stage now writes such a stop into the round's summary and goes on, so
 the second round did its electrical repair and sizing but only part of its
 setup repair.
 
-The clk_link misses are the PHY transmit outputs. The flow's session takes
-the port budget from an ideal clock at the top, which has no clk_link
-register of its own; sign-off counts it from the partitions' clock pins.
-Either way the partition's clock-to-output arc of 4.58 ns, nearly all of it
-the partition's 3.96 ns of clk_link insertion, leaves no room for the top's
-output buffer within the 5.0 ns output budget.
+The clk_link misses are the PHY transmit outputs. The top has no clk_link
+register of its own, so its port budgets count from the ideal clock, in the
+flow and in sign-off alike (-0.619 ns in both). The partition's
+clock-to-output arc of 4.58 ns, nearly all of it the 3.96 ns of clk_link
+insertion that its views now give with sign-off's parasitics, leaves no room
+for the top's output buffer within the 5.0 ns output budget. R21 read
+-0.102 ns with views of the platform's extraction.
+
+4. Own checks on the ECO database
+=================================
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+rule report            clock trunks 1,502 exceptions in 1,992 trunk nets;
+                       padding 0; free Metal5 tracks 0
+port skew              clk_core 1.561 ns over 361 port registers (limit
+                       0.15 ns); clk_link 0.022 ns; clk_ring 0.023 ns
+scan shift             all 68 chains through both levels (71 items)
+four-state reset       36 of 36 outputs known
+utilization            strip 56.3%, within 56 ± 2%
+flat timing, func      setup clk_core -0.096 ns, clk_link -1.857 ns; hold met
+flat timing, shift     met
+=====================  ====================================================
+
+Flat timing's clk_link miss is a PHY receive input into a partition:
+
+.. code-block:: text
+
+   5.00    9.07 v input external delay
+   0.72    9.80 v hold33069/X (sg13g2_dlygate4sd3_1)
+   ...     (eight delay cells, 5.7 ns at the slow corner)
+   0.00   15.02 v u_link0/g_link[0].u_lane.u_checker.data_q[12]$_DFF_P_/D
+
+Flat, the input budget counts from the partitions' registers (4.07 ns of
+insertion); with the partition's view, from the ideal clock. The top's hold
+repair met the view's hold arc, which carries the partition's insertion, at
+the fast corner, and the delay cells take 2.9 times as long at the slow one.
+A smaller clk_link insertion in the partition mends this, the PHY transmit
+outputs and the port spread together.
