@@ -56,3 +56,21 @@ to 0, hold -0.970 ns to met, clk_core setup -1.460 ns to -0.096 ns, clock
 slew 302.7 ps at 9 pins to 152.3 ps at one. The PHY transmit outputs went
 from -0.102 ns to -0.619 ns, since the partition's views now carry its
 clk_link insertion as sign-off extracts it (R27).
+
+3. Surviving mutants
+====================
+
+The mutants check passed at 87% and 75%. These survived, and each wants a
+sharper bench check; none was removed:
+
+.. code-block:: text
+
+   survivor 10 (all): rtl/scu_regs.sv:302: '|forwarded' stuck at 1 (u_regs.g_route[3].low_carry)
+   survivor 11 (all): rtl/scu_dma_walk.sv:307: '|block_words[c][15:3]' stuck at 1 (block_low)
+   survivor 17 (all): rtl/scu_top_arbiter.sv:46: last[0] stuck at 0 in '|last' (above_last)
+   survivor 27 (all): rtl/scu_link_port.sv:108: '~send_full[i]' stuck at 1 (u_link1.u_port.send_push)
+   survivor 91 (control): rtl/scu_dma_walk.sv:302: '|words_left[c][15:2]' inverted (shape_next_pair)
+   survivor 92 (control): rtl/scu_regs.sv:454: u_regs.answer stuck at 1 in 'ANSWER: begin'
+   survivor 98 (control): rtl/scu_dma_desc.sv:51: '!fetch_stale' stuck at 1 (fetch_done)
+   survivor 107 (control): rtl/scu_dma_recv.sv:219: '3'(i) == response_count' stuck at 1 (response_pair)
+   survivor 109 (control): rtl/scu_link_lane.sv:236: u_link0.g_link[2].u_lane.hold_q is never reset
