@@ -7,7 +7,7 @@ LEVELS := scu_link scu
 UNITS  := stage_fifo fp64_add link top_smoke
 
 .PHONY: all ci unit model bench early check-floorplan check-reset-x selftest clean \
-        rule-report scan-shift port-skew flat-timing utilization own-checks signoff views
+        rule-report scan-shift port-skew flat-timing utilization own-checks signoff layouts views
 
 all: place-scu_link place-scu
 
@@ -17,6 +17,7 @@ all: place-scu_link place-scu
 
 include flow/flow.mk
 include flow/scu.mk
+include flow/views.mk
 
 # -----------------------------------------------------------------------------
 # Tests
@@ -84,10 +85,11 @@ utilization:
 
 # The partition's views feed the top, so the partition is built and signed
 # off first. Each level's run writes to build/signoff/NAME, where the top's
-# levels check finds the partition's verdict.
-views: eco-scu_link abstract-scu_link eco-scu
+# levels check finds the partition's verdict. The hand-off views (views.mk)
+# are taken from these layouts and their sign-off runs.
+layouts: eco-scu_link abstract-scu_link eco-scu
 
-signoff: views
+signoff: layouts
 	@status=0; \
 	signoff run signoff/scu_link.toml -j 4 || status=1; \
 	signoff run signoff/scu.toml -j 4 || status=1; \

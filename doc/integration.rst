@@ -1,0 +1,414 @@
+.. =============================================================================
+.. integration.rst - SCU hand-off to chip integration
+.. =============================================================================
+
+=====================
+SCU integration notes
+=====================
+
+1. Design
+=========
+
+The SCU is handed to chip integration as one hard block, the top level
+``scu``, which holds four hardened link partitions (``scu_link``, instances
+``u_link0`` to ``u_link3``) in a row along its south edge. The partition was
+signed off in R26 on the ECO database of R25. The top was routed and repaired
+in R27 and signed off in R28, whose verdict is OPEN (section 8.3). Every
+figure below names the run or document that it comes from.
+
+The next pass rebuilds the outline at RTL freeze (SCU specification, section
+7.1.2): the partition becomes 1,038.4 µm wide at a pitch of 1,058.4 µm, and
+the die 4,247.2 µm wide. Positions, sizes and clock figures of this document
+are those of R25 and R27 and will change with that pass. ``make
+integration-figures`` prints them again from the databases in ``build/``.
+
+``make views`` builds the hand-off set from the signed-off databases into
+``build/views/``, one folder for each level, and lists each file with its
+source, its run and its SHA-256 in ``build/views/manifest.txt``. The target
+fails when a view cannot be built, or when a file differs from the one that
+sign-off read. The following table lists the set.
+
+======================================  ============  ==================================================
+View                                    Level         Notes
+======================================  ============  ==================================================
+GDS                                     both          the top's GDS holds the partition's layout in its
+                                                      four places
+Abstract LEF                            ``scu_link``  the file that the top's sign-off read
+Liberty, slow, typical and fast         ``scu_link``  the files that the top's sign-off read, with the
+                                                      partition's clock insertion
+Netlist with scan                       both          includes the filler cells
+SPEF, slow, typical and fast            both          maximum RC (capacitance x 1.12), nominal, minimum
+                                                      RC (x 0.88), as sign-off extracts them
+SDC, func and shift, resolved           both          port delays tied to a named register, readable
+                                                      without the sign-off tools
+SDC, func and shift, source             both          the files that sign-off read
+Database                                ``scu``       the routed top after its ECO
+Sign-off report                         both          ``report.json`` of R26 and R28
+======================================  ============  ==================================================
+
+The source constraints call the sign-off command's clock helper, so the
+resolved ones are given for the chip's timing. They are written with all
+three corners loaded, so the register that a port delay counts from is the
+one nearest the mean clock arrival at every corner. Sign-off picks it for
+each corner alone. Read back with the delivered SPEF, the resolved files give
+the worst slack of each level, mode and corner within 3 ps of sign-off's.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+All partitions are placed in orientation R0 with their origins at
+y = 42.0 µm, the south gap that holds the PHY pins' nets, the ``clk_link``
+trunk and the hold delay of the PHY inputs. The following table gives the
+outline today and the figures that the next pass fixes.
+
+==================================  ==================================  ==========================
+Figure                              Today                               Next pass
+==================================  ==================================  ==========================
+Die (w x h)                         3,340.0 x 2,827.44 µm (R27)         4,247.2 µm wide
+Partition (w x h)                   811.6 x 2,060.1 µm (R25)            1,038.4 µm wide
+Partition pitch                     831.6 µm                            1,058.4 µm
+Partition origins in x              16.8, 848.4, 1,680.0, 2,511.6 µm    16.8 + 1,058.4 p µm
+Channel between partitions          20.0 µm                             20.0 µm
+West and east margins               16.8 µm                             16.8 µm
+South gap                           42.0 µm                             42.0 µm
+Strip above the partitions          725.34 µm                           set by the new databases
+==================================  ==================================  ==========================
+
+The channels between partitions hold no logic. Every pin of the top lies on
+the die edge, and the west and east pins lie in the strip, north of the
+partitions.
+
+2.2 Pins of the top
+-------------------
+
+The top has 1,089 signal pins: 413 on the north edge and 434 on the south
+edge on Metal4, 104 on the west edge and 138 on the east edge on Metal3. The
+following table gives their order along each edge. Positions are pin centres
+in the R27 database, measured from the die origin along the edge, x on the
+north and south edges and y on the west and east edges. Within a bus the bits
+ascend from west to east or from south to north.
+
+=======  ===========================================  =====  =========================  ============
+Edge     Pins, in order                               Count  Position                   Pitch
+=======  ===========================================  =====  =========================  ============
+north    ``m_axi_*`` of the AR, AW, B, R and W        410    x 879.36 to 2,461.44 µm    3.84 µm
+         channels, each channel's signals in name
+         order
+north    ``irq``, ``rst_core_n``, ``clk_core``,       3      x 1,666.56 to 1,674.24 µm  3.84 µm
+         between ``m_axi_rdata[78]`` and ``[79]``
+south    ``phy_*`` in 12 groups, links 0 to 11 from   432    x 218.88 to 3,096.96 µm    0.96 µm
+         west to east. Each group holds its link's
+         ``rx_data``, ``rx_sop``, ``rx_valid``,
+         ``tx_data``, ``tx_sop`` and ``tx_valid``.
+south    ``clk_link``, ``rst_link_n``, between the    2      x 1,665.60, 1,675.20 µm    -
+         groups of links 5 and 6
+west     ``ring_in_*`` (ack, addr, data, valid,       51     y 2,118.48 to 2,454.48 µm  6.72 µm
+         write)
+west     ``rst_ring_n``, ``clk_ring``                 2      y 2,461.20, 2,467.92 µm    6.72 µm
+west     ``ring_out_*``, as ``ring_in_*``             51     y 2,474.64 to 2,810.64 µm  6.72 µm
+east     ``scan_in[0]`` to ``[67]``                   68     y 2,116.80 to 2,398.20 µm  4.20 µm
+east     ``scan_out[0]`` to ``[67]``                  68     y 2,402.40 to 2,683.80 µm  4.20 µm
+east     ``scan_en``, ``test_mode``                   2      y 2,688.00, 2,692.20 µm    4.20 µm
+=======  ===========================================  =====  =========================  ============
+
+Each PHY group lies under the matching PHY pins of its partition
+(section 2.3).
+
+2.3 Pins of the partition
+-------------------------
+
+The partition's abstract LEF has 376 signal pins on the north edge and 110 on
+the south edge, all on Metal4 at a pitch of 0.96 µm within a group. The following table gives
+their order, in the R25 database, measured in x from the partition's origin.
+
+=======  ==============================================================  =====  =====================
+Edge     Pins, in order                                                  Count  Position
+=======  ==============================================================  =====  =====================
+south    ``phy_*`` of local link 0, ordered as at the top                36     202.08 to 235.68 µm
+south    ``clk_link``, ``rst_link_n``                                    2      403.20, 408.00 µm
+south    ``phy_*`` of local link 1                                       36     419.04 to 452.64 µm
+south    ``phy_*`` of local link 2                                       36     551.52 to 585.12 µm
+north    ``tx_credit``, ``tx_data``, ``tx_link``, ``tx_mask``,           136    260.64 to 390.24 µm
+         ``tx_valid``
+north    ``clk_core``, ``rst_core_n``                                    2      403.20, 408.00 µm
+north    ``rx_credit``, ``rx_data``, ``rx_link``, ``rx_mask``,           136    531.36 to 660.96 µm
+         ``rx_valid``
+north    ``link_up``, ``reg_ack``, ``reg_addr``, ``reg_rdata``,          76     679.20 to 751.20 µm
+         ``reg_req``, ``reg_wdata``, ``reg_write``
+north    ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``           26     777.12 to 801.12 µm
+=======  ==============================================================  =====  =====================
+
+3. Supplies
+===========
+
+3.1 Straps and supply pins
+--------------------------
+
+The block has one supply and one ground net, ``VDD`` and ``VSS``, at 1.2 V
+nominal. Its TopMetal1 straps run north to south over the whole die, the
+partitions included, and are its supply pins. TopMetal2 is left to the chip,
+and the block has no shape on it. The following table gives the straps of
+the R27 database.
+
+=========================  =========================================  ==========================
+Figure                     ``VDD``                                    ``VSS``
+=========================  =========================================  ==========================
+Straps                     44, x = 26.25 + 75.6 i µm                  44, x = 64.05 + 75.6 i µm
+Width                      3.6 µm                                     3.6 µm
+Pin shapes                 88, one at each end of each strap          88
+Partition straps           11, x = 9.45 + 75.6 i µm from the          11, x = 47.25 + 75.6 i µm
+                           partition's origin
+=========================  =========================================  ==========================
+
+The partition pitch is a whole number of strap pitches, so the partition's
+straps continue the top's grid, and the top's straps run over them.
+
+3.2 Feed points and static drop
+-------------------------------
+
+The drop analysis of the top assumes that the chip's TopMetal2 straps run
+east to west at the pitch and offsets of the TopMetal1 straps, and feeds the
+grid at each crossing with a strap of its own net. The top's sign-off (R28)
+read 1,628 feed points of each net from ``flow/scu/feed_points.toml``, 44
+straps by 37 rows, with ``VDD`` from (26.25, 26.25) µm and ``VSS`` from
+(64.05, 64.05) µm. They are taken as ideal supplies, so the drop of the chip's
+grid down to TopMetal2 is outside the budget below.
+
+The specification's 3% static drop per rail is shared between the levels, as
+the following table gives.
+
+============  ======  ========================================  ======
+Level         Share   Worst static drop                         Run
+============  ======  ========================================  ======
+``scu_link``  2.0%    0.125% (1.50 mV, ``VSS``)                 R26
+``scu``       1.0%    0.176% (2.11 mV, ``VDD``)                 R28
+============  ======  ========================================  ======
+
+4. Free Metal5 tracks
+=====================
+
+One Metal5 track in five is kept free of all metal over the whole block, the
+partitions and the supply grid included, for the chip's memory bus. Metal5
+runs east to west, so the free tracks are horizontal lines. The partition
+origins lie on the track period, so the tracks continue through the
+partitions. The following table gives the tracks (SCU specification,
+section 8).
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+Position                    y = k x 2.1 µm from the die origin, k >= 1
+Line width                  0.20 µm
+Band kept clear             0.62 µm, the line and 0.21 µm on each side
+Neighbouring shapes         keep the spacing that the technology LEF's table
+                            gives for their width and parallel run length
+Exceptions                  0 at both levels (rule report on R25 and R27)
+==========================  ==================================================
+
+5. Clocks
+=========
+
+5.1 Clocks and insertion delay
+------------------------------
+
+The three clocks are mutually asynchronous. The following table gives them
+as sign-off times them.
+
+=============  ========  ========  ==================  =================
+Pin            Edge      Period    Setup uncertainty   Hold uncertainty
+=============  ========  ========  ==================  =================
+``clk_core``   north     7.142 ns  0.215 ns            0.05 ns
+``clk_link``   south     10 ns     0.30 ns             0.05 ns
+``clk_ring``   west      40 ns     1.20 ns             0.05 ns
+=============  ========  ========  ==================  =================
+
+The following table gives the insertion delay of the rising edge from each
+clock pin, at each corner, in the R27 database with sign-off's extraction.
+A partition's registers are reached through its clock pin and the tree paths
+of its timing view. The top has no ``clk_link`` register, and the partitions
+have no ``clk_ring`` register.
+
+=============  ======  ================  ================  ==================  ==================
+Pin            Corner  Top's registers,  Top's registers,  Partition clock     Partition
+                       mean              range             pins                registers
+=============  ======  ================  ================  ==================  ==================
+``clk_core``   slow    2.802 ns          2.399 to 3.326    1.308 to 1.632      2.571 to 3.108
+``clk_core``   typ     1.741 ns          1.487 to 2.082    0.819 to 1.066      1.608 to 1.995
+``clk_core``   fast    1.154 ns          0.979 to 1.414    0.544 to 0.733      1.063 to 1.359
+``clk_link``   slow    -                 -                 0.475 to 0.548      3.478 to 4.671
+``clk_link``   typ     -                 -                 0.291 to 0.343      2.121 to 3.011
+``clk_link``   fast    -                 -                 0.189 to 0.228      1.355 to 2.078
+``clk_ring``   slow    0.575 ns          0.536 to 0.617    -                   -
+``clk_ring``   typ     0.357 ns          0.331 to 0.384    -                   -
+``clk_ring``   fast    0.232 ns          0.213 to 0.250    -                   -
+=============  ======  ================  ================  ==================  ==================
+
+Ranges are in ns. The partition's own mean insertion is 1.666, 1.028 and
+0.668 ns on ``clk_core`` and 3.556, 2.202 and 1.453 ns on ``clk_link`` at the
+slow, typical and fast corners (R26). On ``clk_link`` the partitions'
+registers are therefore clocked about 4.07 ns after the pin at the slow
+corner.
+
+The chip balances ``clk_core`` and ``clk_ring`` against the mean at the
+top's registers, because the port budgets count from it (section 5.2). The
+PHY budgets count from the ``clk_link`` pin itself.
+
+5.2 Port budgets
+----------------
+
+Sign-off assumes that an ``sg13g2_buf_2`` drives each input and that each
+output drives 10 fF, the PHY outputs 20 fF. An input delay is the time from the clock edge to the data
+at the pin, and an output delay is the time that the chip needs from the pin
+to its capturing edge. The edge is the clock's arrival at the top's register
+nearest the mean (section 5.1), and for ``clk_link`` the edge at the pin. The
+following table gives the budgets of func mode (``scan_en`` and ``test_mode``
+low), which the chip must meet. The minimum delay of every port is 0 ns.
+
+=====================================  ============  ================  =================
+Ports                                  Clock         Input delay, max  Output delay, max
+=====================================  ============  ================  =================
+``m_axi_*``                            clk_core      2.9 ns            2.9 ns
+``phy_*``                              clk_link      5.0 ns            5.0 ns
+``ring_*``                             clk_ring      16.0 ns           16.0 ns
+``irq``, ``scan_en``, ``test_mode``    clk_core      2.9 ns            2.9 ns
+``scan_in``, ``scan_out``              the chain's   hold only         hold only
+=====================================  ============  ================  =================
+
+A scan input reaches only the scan data pins of its chain's first flops, which
+func mode never loads, so its setup is not timed there. The resets take no
+budget. A reset's path from its pin to every register is bounded to 7.0 ns,
+clock insertion excluded, and its hold is not timed (section 6).
+
+In shift mode the tester drives all three clock pins with one 25 MHz clock
+(40 ns, with 1.20 ns of setup uncertainty). Every port has an input and output
+delay of 16.0 ns against the clock of its chain or interface, ``scan_en`` and
+``test_mode`` are high, and the three resets are held high.
+
+6. Resets
+=========
+
+``rst_core_n``, ``rst_link_n`` and ``rst_ring_n`` are active low. Each is
+asserted asynchronously and released through a two-stage synchronizer in each
+level and clock domain that uses it, so logic leaves reset on the second
+rising edge of its clock after the pin rises. Release therefore needs the
+clock running but has no timing against it. In test mode the synchronizers
+are bypassed and the pins act directly. A reset of one domain alone has the
+effects in the following table (SCU interface, section 2).
+
+================  ================================================================================
+Reset             Effect
+================  ================================================================================
+``rst_core_n``    Clears the channels, registers, routes, the AXI master and every staging FIFO.
+                  Outstanding AXI transactions are abandoned, so the memory side must be reset
+                  with it. Each link that was up resynchronizes with its far end.
+``rst_link_n``    Clears every link side and every staging FIFO. ``link_up`` of every link falls,
+                  each running channel ends its move with ``LINK_RESET`` status, and each link
+                  then resynchronizes with its far end.
+``rst_ring_n``    Clears the ring side of the ring node. An access that had already crossed to
+                  ``clk_core`` completes there, but its response is not sent.
+================  ================================================================================
+
+While a domain is in reset, no port of it accepts a transfer. The AXI master
+holds its valids, ``m_axi_rready`` and ``m_axi_bready`` low, PHY beats are
+ignored and ``phy_tx_valid`` is low, and the ring node forwards requests
+unanswered.
+
+7. Test
+=======
+
+The design has full scan in 68 chains, each inside one level and one clock
+domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and chains
+20 + 12p to 31 + 12p run through partition ``u_linkp``. The following table
+gives the chains, with their lengths from the scan-chain reports of the
+placed levels.
+
+==================  ============  ============  ===============
+Chains              Level         Clock         Flops per chain
+==================  ============  ============  ===============
+0 to 17             ``scu``       clk_core      579
+18                  ``scu``       clk_core      569
+19                  ``scu``       clk_ring      156
+20+12p to 24+12p    ``u_linkp``   clk_core      399
+25+12p              ``u_linkp``   clk_core      396
+26+12p to 30+12p    ``u_linkp``   clk_link      560
+31+12p              ``u_linkp``   clk_link      556
+==================  ============  ============  ===============
+
+The chains hold every register, 11,147 in the top and 5,747 in each
+partition. A load takes 579 shift cycles, 23.2 µs at 25 MHz. In shift mode
+``scan_en`` and ``test_mode`` are high, the reset synchronizers are bypassed
+and the clock gates are open. Shift timing is met at both levels (top setup
++4.41 ns and hold +0.031 ns, R28), and a shift simulation through all 68
+chains of both levels' netlists passes (own check on R25 and R27). Only func
+and shift mode are timed. Capture with ``test_mode`` high is not a mode of
+its own, and no test patterns are handed over.
+
+8. Left to the chip
+===================
+
+8.1 Fill and density
+--------------------
+
+The layouts contain filler cells but no metal or active fill.
+Neither level's sign-off checked density (R26, R28), so fill and the kit's
+density rules are left to the chip.
+
+8.2 Rule checks
+---------------
+
+Each level's DRC ran on its signed-off GDS with the rule sets in the
+following table. Each level checks the blocks inside it as black boxes. The
+partitions are checked by their own run, and the memories are the kit's. The
+top leaves out the kit's extra rules, as the release bars do above 10,000
+cells, because two of the extra decks were still running single-threaded
+after 1 h 45 min on this die (R21).
+
+============  ======================  =====  ============  ======
+Level         Rule sets               Rules  Markers       Run
+============  ======================  =====  ============  ======
+``scu_link``  main and extra          862    0             R26
+``scu``       main                    590    0             R28
+============  ======================  =====  ============  ======
+
+LVS is clean at both levels, and neither level has an antenna violation.
+
+8.3 Open items
+--------------
+
+The top is not signed off. Its sign-off (R28) ends in SIGNOFF OPEN with the
+following items open.
+
+* Setup misses by 0.096 ns at 6 of 23,447 ``clk_core`` endpoints, which the
+  ECO's second round left when its setup repair stopped on a global-route
+  error (R27).
+* The PHY transmit outputs miss their 5.0 ns output budget by 0.619 ns at 216
+  of 497 endpoints. Their clock-to-output arc of 4.58 ns is almost all the
+  partition's ``clk_link`` insertion.
+* Slew is over its limit at 2 pins (2.578 ns against 2.507 ns) and
+  capacitance at up to 8 pins (389 fF against 300 fF).
+* Clock slew is 152.3 ps against 150 ps at 1 of 11,147 clock pins, at the
+  typical corner.
+
+The project's own checks leave the following open (R25, R27).
+
+* The port-register spread of ``clk_core`` at the top is 1.561 ns against
+  0.15 ns, and in the partition 0.187 ns on ``clk_core`` and 0.544 ns on
+  ``clk_link``.
+* Clock trunks run below Metal4 beyond the pin access at 474 of 634 trunk
+  nets in the partition and 1,502 of 1,992 in the top, and one antenna diode
+  in the partition lacks its padding.
+* Flat timing of both levels in one session misses ``clk_link`` setup by
+  1.857 ns on the PHY receive inputs, through the eight hold delay cells that
+  the top added on each of them.
+
+In the top's GDS, 100 cells of the partition's hierarchy (standard cells,
+memory cells and vias) hold every shape twice, because the top's stream reads
+the partition's GDS after the libraries that already hold those cells. The
+geometry is the same as the partition's GDS, and ``make views`` checks it.
+The GDS is handed over as sign-off read it.
+
+The outline of the next pass (section 1) replaces every position and size of
+sections 2 and 3 and the clock figures of section 5.1.
