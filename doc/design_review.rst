@@ -265,3 +265,97 @@ table gives them in the same form.
        most one credit or entry at a time.
      - ``+test=idle_rx`` (``silent_rx_line_rate_pct``), assertions in
        ``scu_dma_lane``
+
+5. Findings of the floorplan review
+===================================
+
+The outline at RTL freeze (specification, section 7.1.2) and the clock trees
+of section 10 were reviewed in the same way. The cases were worked on the
+partition's placed and clock-tree databases at the new outline, with setup at
+the slow corner and 5% OCV and hold at the fast corner, and on the routed
+databases of the previous outline (R27, R28) where the top was needed.
+
+The PHY outputs leave 2.9 ns after the top's ``clk_link`` pin against 4.70 ns,
+from about 0.7 ns of trunk over the 1.59 mm to partition 0 or 3 (the routed
+top took 0.55 ns over 1.25 mm), 1.99 ns of partition arc with the branch at
+1.06 to 1.12 ns rather than the 0.7 ns of section 10.1, and 0.19 ns of output
+buffer, and the PHY inputs meet setup with about 3.3 ns. The PHY boundary
+meets hold, because the partition meets the hold of its PHY inputs at +0.12 ns
+with delay cells of its own, so the south gap needs delay only for the trunk's
+0.29 ns at the fast corner (about one delay cell per input), and the paths
+from the receive registers (0.42 to 0.45 ns at the fast corner) into the main
+tree (0.78 to 1.21 ns) were repaired with 682 hold buffers at the tree stage,
+which raised the buffer channel from 56.5% to 66.0%. The side channel of 315.5
+µm gives 657 tracks on each of Metal2 and Metal4 for about 240 nets at each
+macro pair and 360 feedthrough buffers, and global route of this pass ended
+without overflow. The pins fit at both levels, with the partition's 136
+``tx_*``, 136 ``rx_*``, 76 register and 26 test pins at least 1.1 µm apart on
+the north edge, 36 PHY pins of each link in 326 µm of the south edge, and the
+top's 413 north pins at a 4.8 µm step. The longest hop of the strip is 2.1 mm
+rather than the 1.7 mm of section 7.4, and the routed top's worst path from
+the read data register to the ``tx_data`` port registers of partition 0 (+0.27
+ns over 1.2 mm) keeps about +0.07 ns with the added 0.45 mm, while the port
+register to the partition pin keeps 4.6 ns. The area and grid arithmetic of
+section 7.1.2 is right, and after the tree stage the link region, whose rows
+end at 144.9 µm under the 10.5 µm halo, is 37.8% full and the port region
+55.4%.
+
+The following table gives the three findings in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The floorplan script counts the partition's rows from each scan
+       netlist and rounds them to a group of five (18.9 µm). The frozen 433
+       rows leave 2,559 µm² under the goal of 1,710,000 µm², less than one
+       row (3,925 µm²). About 1,900 µm² more cell area in the scan netlist
+       (0.4%, some 30 scan flops) gives 438 rows, a partition of
+       1,727,067 µm² and a die of 4,247.2 x 2,283.1 µm (9,696,867 µm²), so
+       both die-area goals fail. The strip may grow by two rows only.
+     - serious
+     - The outline is frozen as numbers (433 partition rows, 151 strip
+       rows), and the floorplan check fails when a netlist moves utilization
+       outside 56 ± 2% instead of moving the outline. The south gap goes
+       back to 21.0 µm, because it holds only the trunk's hold delay now,
+       which gives the top 89,191 µm² of margin.
+     - floorplan check and utilization script of the RTL-freeze pass,
+       die-area goals of sign-off
+   * - 23
+     - The 108 PHY registers are clocked 1.06 to 1.12 ns after the
+       partition's ``clk_link`` pin at the slow corner, about 1.0 ns before
+       the domain's mean of 2.065 ns. Sign-off's clocks check holds
+       port-path registers within 500 ps of the mean unless they are listed
+       as registers clocked apart for pin timing, and the partition's
+       sign-off configuration lists none. Grouped by clock, as the port-skew
+       script ran on this pass, the ``clk_link`` port registers spread by
+       1.053 ns over 119 registers.
+     - serious
+     - The PHY registers are listed in the partition's sign-off
+       configuration as registers clocked apart for pin timing
+       (``[[timing.offset]]``), with the reason of the specification,
+       section 10.1. The port-skew script groups the port registers by the
+       interfaces of section 10.3, where the PHY registers of each link
+       spread by 0.017 to 0.043 ns.
+     - partition sign-off (clocks) and port skew script of the RTL-freeze
+       pass
+   * - 24
+     - The top's constraints still count the PHY beats from the mean
+       ``clk_link`` arrival. With the partitions' views that is the pin, but
+       flat timing finds the partitions' registers at about 2.8 ns (slow)
+       and 1.2 ns (fast) from the top's pin, where the PHY registers are
+       clocked at about 1.8 and 0.7 ns. Flat timing then reads the PHY
+       inputs' setup 2.8 ns short (+0.5 ns instead of +3.3 ns) and passes a
+       hold miss at a PHY input of up to 1.2 ns, such as a south gap without
+       the trunk's 0.17 ns of hold delay.
+     - minor
+     - The top's constraints time the ``phy_*`` ports against ``clk_link``
+       at its pin in both modes, as the partition's do (specification,
+       section 2.3).
+     - flat timing script of the RTL-freeze pass
