@@ -95,7 +95,8 @@
       "+test=blocks +seed=7 +split_write",
       "+test=idle_rx +seed=8",
       "+test=slow_memory +seed=9",
-      "+test=ordering +seed=10"
+      "+test=ordering +seed=10",
+      "+test=restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

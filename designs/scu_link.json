@@ -86,7 +86,8 @@
       "+test=blocks +seed=7",
       "+test=idle_rx +seed=8",
       "+test=slow_memory +seed=9",
-      "+test=ordering +seed=10"
+      "+test=ordering +seed=10",
+      "+test=restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,8 +65,9 @@ module scu_dma_desc (
         fetch_pending <= 1'b0;
       end
 
-      // A fetch still in flight at an abort returns later and is dropped
-      if (abort && fetch_pending && !fetch_valid) begin
+      // A fetch still in flight at an abort, or granted in its cycle,
+      // returns later and is dropped
+      if (abort && ((fetch_pending && !fetch_valid) || (fetch_request && fetch_grant))) begin
         fetch_stale <= 1'b1;
       end else if (fetch_valid) begin
         fetch_stale <= 1'b0;

@@ -82,8 +82,8 @@ module scu_axi_memory
   localparam logic [1:0] SLVERR = 2'b10;
 
   // Index of the response to return next: the oldest due one, or with
-  // reordering a random due one that is the oldest of its ID. Read data of
-  // a held ID waits, and so does every later read of that ID.
+  // reordering a random due one that is the oldest of its ID. A response of
+  // a held ID waits, and so does every later response of that ID.
   function automatic int pick(ref response_t queue[$], input bit is_read);
     int candidates[$];
     bit id_seen [16];
@@ -91,7 +91,8 @@ module scu_axi_memory
       id_seen[i] = 0;
     for (int i = 0; i < queue.size(); i++) begin
       if (!id_seen[queue[i].id] && queue[i].due <= cycle + 1 &&
-          !(is_read && axi_read_hold[queue[i].id]))
+          !(is_read && axi_read_hold[queue[i].id]) &&
+          !(!is_read && cycle < axi_write_hold_until[queue[i].id]))
         candidates.push_back(i);
       id_seen[queue[i].id] = 1;
     end
@@ -280,7 +281,8 @@ module scu_axi_memory
         for (int half = 0; half < 2; half++)
           if (w_strobe[8 * half +: 8] == 8'hff)
             memory_write(aw_addr + 40'(8 * half), w_data[64 * half +: 64]);
-        writes.push_back('{id: aw_id, addr: aw_addr, due: cycle + axi_write_latency});
+        writes.push_back('{id: aw_id, addr: aw_addr,
+                           due: cycle + axi_write_latency + axi_write_delay[aw_id]});
       end
 
       // Stalled together, or each on its own in split runs

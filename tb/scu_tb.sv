@@ -1682,6 +1682,27 @@ module scu_tb;
     check_ack_latency(test_name);
     expect_writes[9].delete();
     expect_stale_words[9].delete();
+
+    slow_write_responses(7, 44);
+    slow_write_responses(11, 45);
+  endtask
+
+  // Pairs and lone words written back to back while their write responses
+  // come late, so that several of each are outstanding at once. CH_WORDS
+  // must count each response as the words of its own beat.
+  task automatic slow_write_responses(int link, int desc);
+    int first;
+    write_descriptor(desc, receive_region(link) + 40'h2_0000, 3, 8, 64);
+    first = far_word_count[link];
+    far_send(link, 24);
+    wait_far_idle(12'(1) << link, 5.0, "words held for a late receive move");
+    clear_irq(channel_bit(LINKS + link));
+    axi_write_delay[link] = 24;
+    start_receive(link, desc);
+    wait_moves(channel_bit(LINKS + link), 10.0, "receive move with late write responses");
+    check_move(LINKS + link, STATUS_DONE);
+    check_landed(link, desc, first);
+    axi_write_delay[link] = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1983,6 +2004,92 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // START written as a move ends
+  // ---------------------------------------------------------------------------
+
+  // A receive move that ends on a write error while its channel fetches
+  // descriptors, and a START for the next move written as it ends. The move
+  // loops on an empty descriptor chained to itself, and its one write
+  // response is held and then returned at a delay after the START enters
+  // the ring. The delay rises after each START that was taken and falls
+  // after each one that was ignored, so that the STARTs gather at the first
+  // cycle in which the channel is idle again. A taken START must run the
+  // new move from its own descriptor.
+  localparam int RESTART_TRIES = 40;
+
+  task automatic restart_after_write_error(int link);
+    int          channel;
+    int          delay;
+    int          taken;
+    logic [31:0] status;
+    int          loop_desc;
+    int          first_desc;
+    int          next_desc;
+    channel    = LINKS + link;
+    loop_desc  = 46;
+    first_desc = 47;
+    next_desc  = 48;
+    write_descriptor(loop_desc, receive_region(link) + 40'h3_0000, 0, 1, 0, 1, loop_desc);
+    write_descriptor(first_desc, receive_region(link) + 40'h3_1000, 1, 1, 0, 1, loop_desc);
+    write_descriptor(next_desc, receive_region(link) + 40'h3_2000, 2, 1, 0);
+    axi_error_write_addr = receive_region(link) + 40'h3_1000;
+    delay = 12;
+    taken = 0;
+    for (int i = 0; i < RESTART_TRIES; i++) begin
+      axi_write_hold_until[link] = 64'h7fff_ffff_ffff_ffff;
+      start_receive(link, first_desc);
+
+      // The word arrives a link cycle later on each try, which turns the
+      // channel's descriptor fetches against the START
+      link_cycles(i % 8);
+      far_send(link, 1);
+      while (expect_writes[link].size() != 0)
+        core_cycles(1);
+      core_cycles(20);
+
+      fork
+        u_ring.write(channel_addr(channel, 0), 32'h0001_0000 | 32'(next_desc));
+        begin
+          do
+            @(posedge clk_ring);
+          while (!ring_in_valid);
+          axi_write_hold_until[link] = core_cycle + longint'(delay);
+        end
+      join
+      while (core_cycle < axi_write_hold_until[link] + 10)
+        core_cycles(1);
+
+      ref_model.end_move(channel, STATUS_AXI_ERROR);
+      u_ring.read(channel_addr(channel, 1), status);
+      if ($test$plusargs("verbose"))
+        $display("restart after a write error: delay %0d, START %s", delay,
+                 status[0] ? "taken" : "ignored");
+      if (status[0] && status[14:8] == 7'(next_desc)) begin
+        taken++;
+        delay++;
+        void'(ref_model.start_receive(link, next_desc));
+        far_send(link, 2);
+        wait_moves(channel_bit(channel), 5.0, "move started as a write error ended a move");
+        check_move(channel, STATUS_DONE);
+      end else begin
+        delay = (delay > 0) ? delay - 1 : 0;
+        check_move(channel, STATUS_AXI_ERROR, 0);
+      end
+      clear_irq(channel_bit(channel));
+    end
+    axi_write_hold_until[link] = 0;
+    axi_error_write_addr       = '1;
+    if (taken == 0 || taken == RESTART_TRIES)
+      fail($sformatf("STARTs after a write error: %0d of %0d taken, none at the move's end",
+                     taken, RESTART_TRIES));
+  endtask
+
+  task automatic test_restart();
+    bring_up();
+    restart_after_write_error(9);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -2011,6 +2118,7 @@ module scu_tb;
       "blocks":      test_blocks();
       "idle_rx":     test_idle_rx();
       "ordering":    test_ordering();
+      "restart":     test_restart();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

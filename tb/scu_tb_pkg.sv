@@ -276,6 +276,8 @@ package scu_tb_pkg;
   longint       axi_write_beats      = 0;
   bit           axi_split_write      = 0;
   bit           axi_read_hold        [16] = '{default: 0};
+  int           axi_write_delay      [16] = '{default: 0};
+  longint       axi_write_hold_until [16] = '{default: 0};
   int           axi_reads_issued     [16] = '{default: 0};
   int           axi_reads_returned   [16] = '{default: 0};
 
