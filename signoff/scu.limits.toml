@@ -99,3 +99,11 @@ min    = 99.0
 [[goal]]
 figure = "bench_ack_latency_cycles"   # worst acknowledge return, link cycles
 max    = 10
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"          # 4,247.2 um wide at 56% utilization, with margins and row grid
+max    = 9650000

@@ -37,3 +37,11 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"          # 1,038.4 um wide at 56% utilization, with margins and row grid
+max    = 1710000
