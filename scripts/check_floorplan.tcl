@@ -128,20 +128,66 @@ proc signal_side {inst} {
 # Utilization
 # -----------------------------------------------------------------------------
 
-# The outline is rounded up to whole rows (groups of five in the partition),
-# which lowers the figure by up to 1.1 points, and placement repair adds
-# about a point of buffers on a level that meets timing. A level is
-# therefore held to 56% within 2 points either way.
+# The outline is frozen in whole rows (groups of five in the partition), and
+# repair and the ECO move the figure by about a point, so a level is held to
+# 56% within 2 points either way. Utilization is the routed database's
+# (specification, section 7.1). A placed database still lacks the clock
+# trees, hold repair, antenna diodes and the ECO, which added 10.0% to the
+# placed cell area in the partition's first pass on this outline (R29), so
+# its figure is projected with that growth. make utilization holds the
+# routed databases to 56% directly.
+set placed_to_routed 1.100
 check utilization {
     set figures [level_utilization $block]
-    set percent [expr {100 * [dict get $figures utilization]}]
-    set detail [format "%.1f%% of the %s, cells %.0f um2, macros %.0f um2, %s %.0f um2" $percent \
-                    [dict get $figures region] [dict get $figures cell_area] [dict get $figures macro_area] \
+    set cell_area [dict get $figures cell_area]
+    set placed [expr {[regexp {^[2-5]_} [file tail $database]]}]
+    if {$placed} {
+        set cell_area [expr {$cell_area * $placed_to_routed}]
+    }
+    set percent [expr {100 * ($cell_area + [dict get $figures macro_area]) / [dict get $figures region_area]}]
+    set detail [format "%.1f%% of the %s%s, cells %.0f um2, macros %.0f um2, %s %.0f um2" $percent \
+                    [dict get $figures region] [expr {$placed ? ", projected from placement" : ""}] \
+                    [dict get $figures cell_area] [dict get $figures macro_area] \
                     [dict get $figures region] [dict get $figures region_area]]
     if {abs($percent - 56.0) > 2.0} {
         error "$detail, outside 56 +/- 2%"
     }
     set detail
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Outline at RTL freeze: partitions 1,038.4 um wide at a pitch of 14
+# TopMetal1 strap pitches with their height on the free-track period, and a
+# die of at least 1.85:1.
+set partition_width 1038.4
+set partition_pitch 1058.4
+set die_margin      16.8
+set least_aspect    1.85
+set track_period    2.1
+
+check outline {
+    set die    [$block getDieArea]
+    set width  [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    if {$level eq "scu_link"} {
+        set expected $partition_width
+    } else {
+        set expected [format %.1f [expr {2 * $die_margin + 3 * $partition_pitch + $partition_width}]]
+    }
+    if {abs($width - $expected) > 0.001} {
+        error "die [um [$die dx]] x [um [$die dy]] um, [um [$die dx]] um wide where the outline is $expected um"
+    }
+    if {$level eq "scu_link" && [$die dy] % [ord::microns_to_dbu $track_period]} {
+        error "die height [um [$die dy]] um is off the $track_period um free-track period"
+    }
+    set aspect [expr {$width / $height}]
+    if {$level eq "scu" && $aspect < $least_aspect} {
+        error [format "die %s x %s um is %.2f:1, under %.2f:1" [um [$die dx]] [um [$die dy]] $aspect $least_aspect]
+    }
+    format "die %s x %s um, %.2f:1, %.3f mm2" [um [$die dx]] [um [$die dy]] $aspect [expr {$width * $height / 1e6}]
 }
 
 # -----------------------------------------------------------------------------
@@ -425,7 +471,7 @@ if {$level eq "scu_link"} {
         if {[llength $partitions] != 4} {
             error "[llength $partitions] scu_link instances, not 4"
         }
-        set pitch  [ord::microns_to_dbu 831.6]
+        set pitch  [ord::microns_to_dbu $::partition_pitch]
         set period [ord::microns_to_dbu 2.1]
         lassign [[lindex $partitions 0] getOrigin] x0 y0
         set index 0
@@ -439,7 +485,7 @@ if {$level eq "scu_link"} {
                 error "$name is [$inst getOrient] and [$inst getPlacementStatus], not R0 and fixed"
             }
             if {$x - $x0 != $index * $pitch} {
-                error "$name is at x = [um $x] um, not [um [expr {$x0 + $index * $pitch}]] um on the 831.6 um pitch"
+                error "$name is at x = [um $x] um, not [um [expr {$x0 + $index * $pitch}]] um on the $::partition_pitch um pitch"
             }
             if {$y != $y0 || $y % $period} {
                 error "$name is at y = [um $y] um, off the 2.1 um period or out of the row"
@@ -483,7 +529,7 @@ if {$level eq "scu_link"} {
             }
             set strap_detail "$matched supply pin shapes on top straps"
         }
-        format "u_link0 to u_link3 at x = %s um + 831.6 um steps, y = %s um, %s" [um $x0] [um $y0] $strap_detail
+        format "u_link0 to u_link3 at x = %s um + %s um steps, y = %s um, %s" [um $x0] $::partition_pitch [um $y0] $strap_detail
     }
 }
 
@@ -638,6 +684,66 @@ proc trace_chain {chain} {
     }
 }
 
+# Every load that a scan input reaches through buffers, other than a scan
+# data pin, a partition's scan input or an antenna diode, which drives
+# nothing. The func-mode cut of the scan inputs' setup check rests on there
+# being none.
+proc scan_input_strays {net} {
+    set strays {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set kind [master_kind [$inst getMaster]]
+            set outputs 0
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    incr outputs
+                }
+            }
+            if {$kind eq "buffer"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {$outputs && !($kind eq "scan_flop" && $pin eq "SCD") &&
+                      !($kind eq "block" && [string match scan_in* $pin])} {
+                lappend strays "[$inst getName]/$pin"
+            }
+        }
+    }
+    return $strays
+}
+
+# True where the net comes from the scan_en port through buffers alone
+proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [master_kind [$driver getMaster]] ne "buffer"} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # The flow stitches the chains at placement, so a database from that stage
 # on must have them.
 set claimed [expr {[regexp {^(\d+)_} [file tail $database] -> stage] && $stage >= 4}]
@@ -678,7 +784,20 @@ check "scan chains" {
     set chained 0
     set lengths {}
     set problems {}
+    foreach inst [$block getInsts] {
+        if {[master_kind [$inst getMaster]] ne "scan_flop"} continue
+        set enable [[$inst findITerm SCE] getNet]
+        if {$enable eq "NULL" || ![from_scan_enable $enable]} {
+            lappend problems "[$inst getName]/SCE is not on scan_en"
+        }
+    }
     for {set chain 0} {$chain < $all_chains} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            foreach stray [scan_input_strays [$bterm getNet]] {
+                lappend problems "scan_in\[$chain\] reaches $stray"
+            }
+        }
         if {[catch {trace_chain $chain} result]} {
             lappend problems $result
             continue

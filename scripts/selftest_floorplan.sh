@@ -32,6 +32,8 @@ spoilers=(
   "pin_moved:pin sides"
   "free_track_removed:free tracks"
   "blockage_removed:keep-out"
+  "outline_narrowed:outline"
+  "scan_enable_cut:scan chains"
 )
 
 for level in $levels; do

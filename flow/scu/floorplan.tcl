@@ -102,14 +102,13 @@ set link_master [[lindex $links 0] getMaster]
 set link_width  [microns [$link_master getWidth]]
 set link_height [microns [$link_master getHeight]]
 
-# The south gap holds the PHY port buffers and the clk_link and rst_link_n
-# trunks, and every PHY input takes about 1.4 ns of hold delay there, because
-# the partitions clock their PHY registers that long after their clk_link pin
-# at the fast corner. A gap of 21.0 um (four rows) overflowed in global
-# routing, so the partitions sit twenty free-track periods up.
-set link_pitch  831.6
+# The south gap holds the PHY port buffers, the clk_link and rst_link_n
+# trunks and the hold delay that the trunk's insertion asks of the PHY
+# inputs. The partitions sit ten free-track periods up, at a pitch of 14
+# TopMetal1 strap pitches.
+set link_pitch  1058.4
 set link_x0     16.8
-set link_y0     42.0
+set link_y0     21.0
 
 set die_width  [expr {2 * $link_x0 + 3 * $link_pitch + $link_width}]
 set core_x0    $link_x0
@@ -120,7 +119,10 @@ set core_y0    $row_height
 # partitions' north pins.
 set pin_clearance 2.0
 set strip_width   [expr {$core_x1 - $core_x0}]
-set strip_rows    [expr {int(ceil(($routed_area + $macro_area) / $utilization / $strip_width / $row_height))}]
+# The strip was frozen with the RTL at 151 rows. The count from this netlist
+# is only reported.
+set rows_needed   [expr {($routed_area + $macro_area) / $utilization / $strip_width / $row_height}]
+set strip_rows    151
 set strip_height  [expr {$strip_rows * $row_height}]
 set strip_y0      [expr {$core_y0 + $row_height * ceil(($link_y0 + $link_height + $pin_clearance - $core_y0) / $row_height)}]
 set strip_y1      [expr {$strip_y0 + $strip_height}]
@@ -135,6 +137,7 @@ puts $report [format "%-24s %12.1f" "cell area um2"      $cell_area]
 puts $report [format "%-24s %12.1f" "macro area um2"     $macro_area]
 puts $report [format "%-24s %12.1f" "strip width um"     $strip_width]
 puts $report [format "%-24s %12d" "strip rows"         $strip_rows]
+puts $report [format "%-24s %12.1f" "strip rows at 56%"  $rows_needed]
 puts $report [format "%-24s %12.2f" "strip height um"    $strip_height]
 puts $report [format "%-24s %12.1f" "routed cell area um2" $routed_area]
 puts $report [format "%-24s %12.3f" "synthesis utilization" [expr {($cell_area + $macro_area) / ($strip_width * $strip_height)}]]
@@ -157,7 +160,7 @@ initialize_floorplan \
 # Partitions
 # -----------------------------------------------------------------------------
 
-# West to east on the TopMetal1 strap grid (11 strap pitches apart), with the
+# West to east on the TopMetal1 strap grid (14 strap pitches apart), with the
 # origin on the free-track period so that their Metal5 tracks continue.
 set index 0
 foreach inst $links {

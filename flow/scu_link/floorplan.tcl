@@ -79,24 +79,29 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Utilization is held at the routed block. Placement repair adds about 7% to
 # the scan netlist's cell area (buffers, port buffers and sizing), and the
-# clock tree with hold and routing repair about 4% more.
+# routed pass measured 17.3% in all, with the clock trees, hold repair,
+# antenna diodes and the ECO.
 set utilization      0.56
 set placement_growth 0.07
-set routed_growth    0.11
+set routed_growth    0.173
 set placed_area      [expr {$cell_area * (1 + $placement_growth)}]
 set routed_area      [expr {$cell_area * (1 + $routed_growth)}]
 
-# The partition is 811.6 um wide. The margins keep the core origin on the
-# site grid, which the floorplan would otherwise snap to.
-set die_width   811.6
+# The partition is 1,038.4 um wide, 14 TopMetal1 strap pitches less the
+# 20 um channel. The margins keep the core origin on the site grid, which
+# the floorplan would otherwise snap to.
+set die_width   1038.4
 set margin_x    [expr {10 * $site_width}]
 set margin_y    $row_height
 set row_width   [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set rows        [expr {int(ceil(($routed_area + $macro_area) / $utilization / $row_width / $row_height))}]
+set rows        [expr {($routed_area + $macro_area) / $utilization / $row_width / $row_height}]
 
-# Rows and margins come to a multiple of five rows (18.9 um), so that the
-# die height stays on the 2.1 um free-track period.
-set rows        [expr {5 * int(ceil(($rows + 2) / 5.0)) - 2}]
+# The outline was frozen with the RTL at 433 rows, which with the margins
+# make 435 rows (1,644.3 um), on the 2.1 um free-track period. The count from
+# this netlist is only reported, so that a small change of cell area cannot
+# move the outline across the die-area goal.
+set rows_needed $rows
+set rows        433
 set die_height  [format %.3f [expr {$rows * $row_height + 2 * $margin_y}]]
 set core_area   [expr {$row_width * $rows * $row_height}]
 
@@ -142,7 +147,7 @@ set core_x      [expr {double([$core xMin]) / $dbu}]
 set top         [expr {double([$core yMin]) / $dbu}]
 set macro_bands {}
 foreach {pattern orientation space} [list \
-        *u_retransmit?u_bits_lo R0 250.0 \
+        *u_retransmit?u_bits_lo R0 150.0 \
         *u_receive?u_bits_lo     MX $halo \
         *u_receive?u_bits_hi     R0 120.0 \
         *u_retransmit?u_bits_hi MX $halo] {
@@ -275,6 +280,7 @@ puts $report [format "%-26s %10.1f um2" "macro area" $macro_area]
 puts $report [format "%-26s %10.1f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-26s %10.1f um2" "core area" $core_area]
 puts $report [format "%-26s %10d" "rows" $rows]
+puts $report [format "%-26s %10.1f" "rows at 56%, routed" $rows_needed]
 puts $report [format "%-26s %10.1f %%" "utilization, scan netlist" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "%-26s %10.1f %%" "utilization, placed" [expr {100 * ($placed_area + $macro_area) / $core_area}]]
 puts $report [format "%-26s %10.1f %%" "utilization, routed" [expr {100 * ($routed_area + $macro_area) / $core_area}]]

@@ -37,7 +37,7 @@ foreach obstruction [$block getObstructions] {
 
 # TopMetal1 straps are the partition's supply pins. VDD straps sit at
 # 9.45 um and VSS straps at 47.25 um modulo 75.6 um, so the top continues
-# the same grid across partitions at an 831.6 um pitch.
+# the same grid across partitions at a 1,058.4 um pitch.
 set strap_pitch  75.6
 set strap_width  3.6
 set vdd_strap_x  9.45

@@ -145,6 +145,19 @@ proc first_stage {inst} {
     return [string match *stage1_q* [$inst getName]]
 }
 
+# Nor does a chain start or end on a PHY register. Those hang on an early
+# clock branch of their own (cts.tcl), and the scan ports are timed against
+# the mean arrival of the domain.
+set phy_registers {}
+foreach cell [concat [get_fanin -to [get_ports phy_tx_*] -startpoints_only -only_cells] \
+                     [get_fanout -from [get_ports phy_rx_*] -endpoints_only -only_cells]] {
+    dict set phy_registers [sta::sta_to_db_inst $cell] 1
+}
+
+proc phy_register {inst} {
+    return [dict exists $::phy_registers $inst]
+}
+
 set chain_report {}
 dict for {clock chains} $chain_plan {
     set flops {}
@@ -172,7 +185,9 @@ dict for {clock chains} $chain_plan {
         }
 
         set last [expr {[llength $members] - 1}]
-        for {set i $last} {$i > 0 && [first_stage [lindex $members $i]]} {incr i -1} {}
+        for {set i 0} {$i < $last && [phy_register [lindex $members $i]]} {incr i} {}
+        set members [concat [list [lindex $members $i]] [lreplace $members $i $i]]
+        for {set i $last} {$i > 0 && ([first_stage [lindex $members $i]] || [phy_register [lindex $members $i]])} {incr i -1} {}
         set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
 
         set previous $in_net
@@ -209,8 +224,9 @@ close $report
 # the channel, a straight route over the macros and does not move it to the
 # channel, where overflow only rose with more iterations. Each such net
 # gets a buffer in the channel next to the band that its driver faces, so
-# that both parts of the net span the channel. Clock nets are included, and
-# the tree builder then starts a tree of its own at each such buffer.
+# that both parts of the net span the channel. Clock nets are left out: the
+# tree builder would start a tree of its own at each such buffer, and R18
+# traced most of the link clock's insertion delay to three stacked trees.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -251,10 +267,23 @@ set feed_y [dict create \
     1,down [expr {$stack_bottom - 2 * $row_height}] \
     1,up   [expr {$stack_top + 2 * $row_height}]]
 
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+        dict set clock_nets $net 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        dict set clock_nets [[$inst findITerm CLK] getNet] 1
+    }
+}
+
 set feed_master [[ord::get_db] findMaster sg13g2_buf_4]
 set feedthroughs 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $clock_nets $net]} continue
     set driver_band ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -299,7 +328,7 @@ foreach net [$block getNets] {
         $buffer setPlacementStatus PLACED
     }
 }
-puts "side channel feedthroughs: $feedthroughs"
+puts "side channel feedthroughs: $feedthroughs, clock nets left out: [dict size $clock_nets]"
 
 # -----------------------------------------------------------------------------
 # Ports and electrical repair
