@@ -100,12 +100,31 @@ adjacent)
 ``irq``, resets and test ports       clk_core     2.9 ns
 ===================================  ===========  ======================
 
+The delays count from the mean clock arrival at the level's registers of
+that clock, except those of the PHY beats, which count from the ``clk_link``
+pin, because the PHY registers are clocked apart from the rest of the domain
+(section 10.1).
+
 A scan input or output takes the clock of its chain. Scan outputs are read
 only in shift mode, and scan inputs are captured only with scan enable high,
 so in func mode both are timed for hold alone. A
 partition's ``clk_link`` chain ends 4.4 ns after its clock edge and about
 3 mm from the top's east edge, which is more than a 5.0 ns budget leaves of
 the period.
+
+The cut of the scan inputs' setup check in func mode rests on the following
+argument. A scan input drives only the ``SCD`` pin of its chain's first flop,
+at either level, through buffers and the partition's port. The scan flop
+(``sg13g2_sdfrbpq``) loads ``SCE ? SCD : D`` on the rising edge, and ``SCE``
+of every scan flop is joined to ``scan_en``, which func mode holds at 0.
+``SCD`` is therefore never loaded in func mode, and no setup miss at it can
+change a register. Case analysis on ``scan_en`` does not remove the check by
+itself, because the Liberty gives the setup and hold arcs of ``SCD`` no
+condition on ``SCE``. The hold check stays, since it costs nothing. The
+scan-chain check of the floorplan script (section 11) confirms that each scan
+input reaches only ``SCD`` pins and that every ``SCE`` is on ``scan_en``.
+Because of the cut, sign-off's crossings check reads the scan inputs as
+asynchronous in func mode, and they are listed there with this reason.
 
 3. Resets
 =========
@@ -534,94 +553,93 @@ Macro area                  385,066 µm²             93,180 µm²
 Core at 56%                 1,689,213 µm²           2,391,404 µm²
 ==========================  ======================  ======================
 
-At a partition pitch of 14 strap pitches (1,058.4 µm, 2,520 Metal5 tracks)
-the partition is 1,038.4 µm wide and 431 rows, 1,629.2 µm, tall. The four
-partitions and the margins of 16.8 µm make the die 4,247.2 µm wide, so the
-strip is 4,213.6 µm wide and 151 rows, 570.8 µm, tall. With the 42.0 µm south
-gap and the clearance above the partitions' north pins the die is
-4,247.2 x 2,249.1 µm, 9.55 mm² and 1.89:1. The next wider pitch, 15 strap
-pitches, gives 2.16:1 at the same area. The following table compares the
-frozen outline with the outline of the routed pass.
+At a partition pitch of 14 strap pitches (1,058.4 µm) the partition is
+1,038.4 µm wide. Its rows are counted from the cell area of the scan netlist
+with the 17.3% that the routed pass added, and rounded to the nearest count
+that keeps the die height on the 2.1 µm free-track period (rows and margins
+in groups of five). That gives 433 rows of cells and a die of 435 rows,
+1,644.3 µm, at 56.2% on the routed pass's cell area. The four partitions and
+the margins of 16.8 µm make the die 4,247.2 µm wide, so the strip is
+4,213.6 µm wide. Its rows are counted in the same way from the top's scan
+netlist (section 7.4). With the 42.0 µm south gap and the clearance above the
+partitions' north pins the die is 4,247.2 x 2,264.2 µm. The following table
+compares the frozen outline with the outline of the routed pass.
 
 ==========================  ======================  ======================
 Figure                      Routed pass             RTL freeze
 ==========================  ======================  ======================
 Partition pitch             831.6 µm                1,058.4 µm
-Partition (w x h)           811.6 x 2,022.3 µm      1,038.4 x 1,629.2 µm
+Partition (w x h)           811.6 x 2,022.3 µm      1,038.4 x 1,644.3 µm
+Partition die area          1.67 mm²                1.707 mm²
 Partition utilization       57.5%                   56%
 Strip (w x h)               3,306.4 x 722.0 µm      4,213.6 x 570.8 µm
-Die (w x h)                 3,340.0 x 2,831.2 µm    4,247.2 x 2,249.1 µm
-Die area                    9.46 mm²                9.55 mm²
-Aspect ratio                1.18:1                  1.89:1
+Die (w x h)                 3,340.0 x 2,831.2 µm    4,247.2 x 2,264.2 µm
+Die area                    9.46 mm²                9.62 mm²
+Aspect ratio                1.18:1                  1.88:1
 ==========================  ======================  ======================
 
-The wider partition widens the east side channel of each partition from
-about 100 µm to about 330 µm, where the routed pass needed 388 feedthrough
-buffers and lost most of its clk_link slack (section 13).
+The die areas stay within the goals of the sign-off limits, 1.71 mm² for the
+partition and 9.65 mm² for the top. The wider partition widens the east side
+channel of each partition from about 100 µm to about 316 µm (section 7.3).
 
 7.2 Partition pitch and grids
 -----------------------------
 
-The partitions are placed at a pitch of 831.6 µm, which is 11 TopMetal1 strap
-pitches of 75.6 µm, so the straps of all four partitions lie on the strap grid
-of the top. Partition origins lie on that grid in x. The pitch leaves a plain
-channel of 20 µm between partitions, within the specification's 25 µm.
+The partitions are placed at a pitch of 1,058.4 µm, which is 14 TopMetal1
+strap pitches of 75.6 µm, so the straps of all four partitions lie on the
+strap grid of the top. Partition origins lie on that grid in x. The pitch
+leaves a plain channel of 20 µm between partitions, within the
+specification's 25 µm. The pitch is also 2,205 pitches of the vertical
+routing layers (Metal2 and Metal4, 0.48 µm), so every partition's north-edge
+pins lie on the vertical tracks of the top.
 
 Metal5 runs horizontally, so the free Metal5 tracks (section 8) constrain only
 the partition origins in y. The origins are at y = 42.0 µm, twenty periods of
 2.1 µm, so the free tracks counted from the origin of a partition continue
-those of the die. The plan's 21.0 µm gap of four rows overflowed at global
-routing, because besides the PHY pins, the ``clk_link`` trunk and the
-``rst_link_n`` net it holds about 1,100 hold-delay cells of the PHY inputs
-(the partitions clock their PHY registers 1.36 ns after their ``clk_link``
-pin at the fast corner). The gap of nine rows routes without overflow, and
-the die of the first routed pass is 3,340 x 2,819.9 µm. In x the pitch is 1,980 Metal5 pitches, or 396 free-track
-periods, which has no bearing on the free tracks.
-
-Note that the pitch is 1,732.5 pitches of the vertical routing layers (Metal2
-and Metal4, 0.48 µm). Partitions 1 and 3 therefore sit half a track off the
-vertical grid of the top, and their north-edge pins are reached off-track. For
-this reason pins on the north edge are spaced at least two tracks (0.96 µm)
-apart.
+those of the die. The south gap holds the PHY pins and port buffers, the
+``clk_link`` trunk, the ``rst_link_n`` net and the hold delay of the PHY
+inputs (section 10).
 
 7.3 Partition
 -------------
 
 The partition is built in bands, which the following table lists from south to
-north. The macros are flush with the west edge. Signal pins of the 2P macro lie
-on one long edge, which faces south in orientation R0 and north in MX.
+north. The macros are flush with the west edge, and each macro's lower edge
+lies on the 2.1 µm period. Signal pins of the 2P macro lie on one long edge,
+which faces south in orientation R0 and north in MX.
 
 ========================  ==============  ==================================================
 Band                      Height          Contents
 ========================  ==============  ==================================================
-Link region               about 250 µm    PHY registers, framers, checkers, CRC,
-                                          acknowledgement logic, timers
+Link region               about 150 µm    PHY registers and their clock branch, framers,
+                                          checkers, CRC, acknowledgement logic, timers
 Retransmit bits 31:0      136.97 µm       R0, pins face the link region
 Receive bits 31:0         136.97 µm       MX, pins face north
 Buffer channel            about 120 µm    receive buffer ports
 Receive bits 63:32        136.97 µm       R0, pins face south
 Retransmit bits 63:32     136.97 µm       MX, pins face north
-Port region               about 480 µm    128-bit port registers, staging FIFOs, register
+Port region               about 790 µm    128-bit port registers, staging FIFOs, register
                                           port
 ========================  ==============  ==================================================
 
-The bands add up to 1,398 µm, and macro halos take the remaining 47 µm of the
-partition height. East of the macros 811.6 - 702.83 = 108.8 µm remain, which
-leave a side channel of about 100 µm after the halos. It carries the roughly
-190 signals that pass each macro row, and a soft blockage keeps logic out of
-it. The macros block Metal1 to Metal4, so these signals run on Metal2 and
-Metal4 in the channel, which offer about 400 vertical tracks. PHY pins are on
-the south edge, grouped by link, and the core-side pins on the north edge.
+The routed pass held 68,500 µm² of cells in its link region of 250 x 811.6 µm
+(34%) and 445,000 µm² in its port region (50%). At the new width the link
+region is cut to 150 µm (44% on the same cells), which leaves the port region
+about 790 µm (54%).
 
-The placed partition has 244 and 234 nets that pass the lower and the upper
-macro pair, more than the plan's 190. The SRAMs' Metal5 straps also cover the
-macros, so no net can cross them. The global router still gave nets far from
-the channel straight routes over the macros and never moved them. The
-placement stage therefore puts a buffer in the channel on each net that
-passes a macro pair, clock nets included, which adds 388 buffers and costs
-about 1.8 ns of ``clk_link`` margin at placement. With these feedthroughs the
-partition routes globally without overflow. A wider partition (section 7.1.1)
-would give a channel of about 330 µm and make them unnecessary.
+East of the macros 1,038.4 - 9.6 - 702.83 = 326 µm remain, which leave a side
+channel of about 316 µm after the halo. It carries every signal between the
+link and port regions, and a soft blockage keeps logic out of it. The macros
+and their Metal5 straps block all routing over them, so a net whose pins lie
+on both sides of a macro pair must run through the channel, on Metal2 and
+Metal4, which offer about 1,300 vertical tracks there. The routed pass had
+244 and 234 nets across the lower and the upper macro pair. The global router
+gives a net far from the channel a straight route over the macros and does
+not move it, so the placement stage puts a buffer in the channel on each
+signal net that passes a macro pair. Clock nets are left out, because the
+tree builder starts a tree of its own at each such buffer: in the routed pass
+three of them stacked three trees on ``clk_link`` (R18). PHY pins are on the
+south edge, grouped by link, and the core-side pins on the north edge.
 
 7.4 Top strip
 -------------
@@ -741,20 +759,83 @@ Level         Static drop per rail
 ===============
 
 ``clk_core`` enters on the north edge and feeds the strip and the ``clk_core``
-pin of each partition. The tree of the top is balanced against the insertion
-delay of the partitions, so that the port registers on the two sides of the
-boundary see little skew. ``clk_link`` enters on the south edge and runs as a
+pin of each partition. ``clk_link`` enters on the south edge and runs as a
 Metal5 trunk along the south gap to the pin of each partition. ``clk_ring``
 stays at the west end of the strip. Fanout is at most 8, the default of the
-IHP Liberty. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+IHP Liberty, and every buffer above the leaves is routed on Metal4 and Metal5
+(section 8). Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``scu_clock_gate`` wrapper.
 
+10.1 Partition
+--------------
+
+``clk_core`` has one tree from its pin on the north edge, built by the tree
+builder over every sink of the domain. The macro stack blocks every layer
+that ``clk_link`` may use, so a branch between the link and port regions must
+run through the side channel, and a tree built across the stack is much
+slower than its estimate. In the first trial of this outline one lane's gated
+branch reached its registers 1.6 ns after the ungated ones at global route.
+``clk_link`` is therefore built as three bands, south of the stack, between
+its pairs and north of it, each with a tree of its own from a buffer at the
+centre of its sinks. A trunk of three ``sg13g2_buf_16`` runs from beside the
+pin up the side channel to the band buffers. The tree builder balances the
+bands and the gated branches in them with delay buffers, on estimates that
+now follow the routes, and the bands are levelled again on the mean arrival
+of their registers where the builder leaves them more than 0.06 ns apart.
+
+The 108 PHY registers (the 54 that drive ``phy_tx_*`` and the 54 that capture
+``phy_rx_*``) leave the domain's sinks before any tree is built and hang on a
+branch of their own from the ``clk_link`` pin: one buffer beside the pin, one
+buffer for each link, and leaves of at most eight registers in order along
+the edge. The builder balances the rest of the domain to its slowest gated
+branch in the north band, about 3.4 ns after the pin at the slow corner. A
+bare branch clocks the PHY registers 0.56 ns after the pin, and the 3 ns of
+skew to the framers and checkers made hold repair pad the framers' CRC paths
+into the transmit registers. Buffers in front of the branch's root therefore
+take the PHY registers to 2.0 ns. With the top's trunk, the clock-to-output
+and the output buffer, a beat then leaves about 3.3 ns after the top's
+``clk_link`` pin, within the 4.7 ns that the 5.0 ns output budget and the
+setup uncertainty leave. The PHY beats are timed at the ``clk_link`` pin
+(section 2.3), as the PHYs see them, and not against the mean arrival of the
+domain. Sign-off lists them as registers clocked
+apart for pin timing. No scan chain starts or ends on a PHY register, since
+the scan ports are timed against the domain's mean arrival.
+
+Paths between the PHY registers and the rest of the domain are timed with
+their real skew, with no exception. A beat from a receive register reaches
+the checker's registers, which are clocked later, so their hold is repaired in
+the partition. A transmit register is loaded from the framer, which is clocked
+later, so that path gives up the skew from its setup margin of the 10 ns
+period. The PHY inputs need hold delay for the branch's insertion in the
+partition, and for the top's trunk insertion in the south gap of the top.
+
+10.2 Top
+--------
+
+The tree of the top is balanced against the insertion delay of the
+partitions as their timing views give it, so that the registers on the two
+sides of each boundary see little skew.
+
+10.3 Port registers
+-------------------
+
 The registers that a port reaches through logic alone are the port registers
-of a level. Their clock arrivals spread by at most 0.15 ns at the slow corner,
-for each clock, so that the half-period budgets of the partition's core-side
-ports hold on both sides of the boundary. The same script reports the mean
-insertion delay of each clock at the partition's pins, against which the
-top's tree is balanced.
+of a level. They are grouped by interface: the PHY beats of each link, the
+partition's core-side transfers and registers, the AXI master with ``irq``,
+the register ring, and at the top each partition's core-side pins. Within
+each interface their clock arrivals spread by at most 0.15 ns at the slow
+corner, so that the port budgets hold on both sides of the boundary. At the
+top, an interface with a partition also counts the partition's own port
+registers, at the arrival at its ``clk_core`` pin plus their mean insertion
+in the partition. The scan ports are left out, because they carry data only
+in shift mode, whose 40 ns period and 16 ns budgets leave a wide margin.
+
+The tree stage of each level levels the port registers of every interface to
+within 0.12 ns by clock buffers in front of the early ones, and the view
+stage of the partition writes the mean insertion of its port registers
+beside its timing views. The port-skew script reports each interface's
+spread and the mean insertion delay of each clock at the partition's pins,
+against which the top's tree is balanced.
 
 11. Scan and test
 =================
@@ -834,6 +915,13 @@ Run                      Content
                          writes of the descriptor memory and registers while eight
                          send channels fetch back to back, each answered within 8
                          ring cycles
+``+test=restart``        a receive move that ends on a write error while its channel
+                         fetches descriptors, with a START for the next move written
+                         as it ends, tried at 40 offsets. A taken START must run the
+                         new move from its own descriptor. It found a descriptor
+                         fetch granted in the cycle of the abort that was taken as
+                         the next move's base, and the RTL now drops that fetch as
+                         well.
 =======================  ===============================================================
 
 12.2 Staging FIFO unit test
@@ -876,5 +964,6 @@ insertion delay, and the rule report. Results are kept in the run records.
 3. The acknowledgement budget leaves one link cycle (section 6.4).
 4. The free Metal5 tracks narrow the Metal5 straps, so TopMetal1 carries the
    current (section 9).
-5. The north-edge pins of partitions 1 and 3 are off the vertical grid of the
-   top (section 7.2).
+5. The PHY registers are clocked apart from the rest of ``clk_link``, so the
+   paths from the receive registers into the checker need hold delay in the
+   partition (section 10.1).

@@ -92,7 +92,7 @@ place-%: pdn-%
 
 cts-%: place-%
 	$(STAGE) $(BUILD_ROOT)/$*/cts.sha \
-	  "$(BUILD_ROOT)/$*/4_place.odb $(FLOW_DIR)/$*/cts.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/4_place.odb $(FLOW_DIR)/$*/cts.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_balance.tcl" \
 	  "$(BUILD_ROOT)/$*/5_cts.odb" \
 	  env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/5_cts.log $(FLOW_DIR)/$*/cts.tcl
 
@@ -102,7 +102,7 @@ cts-%: place-%
 
 groute-%: cts-%
 	$(STAGE) $(BUILD_ROOT)/$*/groute.sha \
-	  "$(BUILD_ROOT)/$*/5_cts.odb $(FLOW_DIR)/$*/groute.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/5_cts.odb $(FLOW_DIR)/$*/groute.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_layers.tcl" \
 	  "$(BUILD_ROOT)/$*/6_1_groute.odb" \
 	  env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/6_1_groute.log $(FLOW_DIR)/$*/groute.tcl
 

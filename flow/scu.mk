@@ -54,20 +54,21 @@ LINK_SDC      = $(FLOW_DIR)/scu_link/constraints/func.sdc
 LINK_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 abstract_env  = LINK_DB=$(LINK_BUILD)/$(1).odb LINK_STAGE=$(2) LINK_SDC=$(LINK_SDC) \
                 LINK_VIEWS=$(3) COMMON=$(FLOW_DIR)
-abstract_in   = $(LINK_BUILD)/$(1).odb $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl $(FLOW_DIR)/extract.tcl
+abstract_in   = $(LINK_BUILD)/$(1).odb $(LINK_SDC) $(FLOW_DIR)/scu/abstract.tcl $(FLOW_DIR)/extract.tcl \
+                $(FLOW_DIR)/clock_balance.tcl
 
 abstract-scu_link: eco-scu_link
 	mkdir -p $(LINK_VIEWS)
 	$(STAGE) $(LINK_VIEWS)/slow.sha "$(call abstract_in,7_eco)" \
-	  "$(LINK_VIEWS)/scu_link_slow.lib $(LINK_VIEWS)/scu_link.lef" \
+	  "$(LINK_VIEWS)/scu_link_slow.lib $(LINK_VIEWS)/scu_link_ports_slow.txt $(LINK_VIEWS)/scu_link.lef" \
 	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=slow LIBS="$(SLOW_LIBS)" \
 	  $(TOP_RUN) -log $(LINK_VIEWS)/slow.log $(FLOW_DIR)/scu/abstract.tcl
 	$(STAGE) $(LINK_VIEWS)/typ.sha "$(call abstract_in,7_eco)" \
-	  "$(LINK_VIEWS)/scu_link_typ.lib" \
+	  "$(LINK_VIEWS)/scu_link_typ.lib $(LINK_VIEWS)/scu_link_ports_typ.txt" \
 	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=typ LIBS="$(LINK_TYP_LIBS)" \
 	  $(TOP_RUN) -log $(LINK_VIEWS)/typ.log $(FLOW_DIR)/scu/abstract.tcl
 	$(STAGE) $(LINK_VIEWS)/fast.sha "$(call abstract_in,7_eco)" \
-	  "$(LINK_VIEWS)/scu_link_fast.lib" \
+	  "$(LINK_VIEWS)/scu_link_fast.lib $(LINK_VIEWS)/scu_link_ports_fast.txt" \
 	  env $(call abstract_env,7_eco,eco,$(LINK_VIEWS)) CORNER=fast LIBS="$(FAST_LIBS)" \
 	  $(TOP_RUN) -log $(LINK_VIEWS)/fast.log $(FLOW_DIR)/scu/abstract.tcl
 
@@ -135,7 +136,7 @@ cts-scu: place-scu
 groute-scu: cts-scu
 	$(STAGE) $(TOP_BUILD)/groute.sha \
 	  "$(TOP_BUILD)/5_cts.odb $(FLOW_DIR)/scu/groute.tcl $(TOP_SUMMARY) \
-	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
+	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(FLOW_DIR)/clock_layers.tcl" \
 	  "$(TOP_BUILD)/6_1_groute.odb" \
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/6_1_groute.log $(FLOW_DIR)/scu/groute.tcl
 

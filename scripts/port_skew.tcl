@@ -119,25 +119,56 @@ proc setup_pins {lib_cell} {
     return $::setup_pins($name)
 }
 
-# Clock pin of each register that a timed path joins to a port without
-# passing another register. Held ports such as scan_en time no path.
-proc port_registers {} {
-    set found {}
-    set inputs [all_inputs -no_clocks]
-    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                      -unique_paths_to_endpoint] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port]} continue
-        set inst [get_cells -of_objects $pin]
-        set lib_cell [get_lib_cells -of_objects $inst]
-        if {$lib_cell eq "" || [get_property $pin lib_pin_name] ni [setup_pins $lib_cell]} continue
-        dict set found [get_full_name $inst] 1
+# A clock gate is no sink of the tree: its registers are counted instead.
+proc clock_gate {lib_cell} {
+    foreach pin [get_lib_pins -of_objects $lib_cell] {
+        if {[get_name $pin] eq "GCLK"} {
+            return 1
+        }
     }
-    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                      -unique_paths_to_endpoint] {
-        set pin [get_property $path startpoint]
-        if {[get_property $pin is_port]} continue
-        dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    return 0
+}
+
+# Registers that a timed path joins to one of the given ports or partition
+# pins without passing another register. Held ports such as scan_en time no
+# path. A partition's output pin lies on its paths rather than starting them.
+proc port_registers {objects} {
+    set found {}
+    set sources {}
+    set sinks {}
+    foreach object $objects {
+        set is_port [string match *_p_Port $object]
+        set direction [get_property $object direction]
+        if {($is_port && $direction eq "input") || (!$is_port && $direction eq "output")} {
+            lappend sources $object
+        } else {
+            lappend sinks $object
+        }
+    }
+    set paths {}
+    if {[llength $sources]} {
+        set from [expr {[string match *_p_Port [lindex $sources 0]] ? "-from" : "-through"}]
+        foreach path [find_timing_paths $from $sources -path_delay max -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -of_objects $inst]
+            if {$lib_cell eq "" || [get_property $pin lib_pin_name] ni [setup_pins $lib_cell]} continue
+            if {[get_full_name $lib_cell] eq "scu_link" || [clock_gate $lib_cell]} continue
+            dict set found [get_full_name $inst] 1
+        }
+    }
+    if {[llength $sinks]} {
+        foreach path [find_timing_paths -to $sinks -path_delay max -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path startpoint]
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -of_objects $inst]
+            if {[get_full_name $lib_cell] eq "scu_link" || [clock_gate $lib_cell]} continue
+            dict set found [get_full_name $inst] 1
+        }
     }
     return $found
 }
@@ -160,32 +191,75 @@ proc summary {times} {
     return [list [expr {$high - $low}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
-set registers [port_registers]
-
-foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-    if {![dict exists $arrivals $clock]} {
-        puts "NOTE $clock: reaches no register of $level"
-        continue
+# Mean arrival of a partition's port registers behind its clock pin, as the
+# partition's view stage measured it on the partition's own database
+proc partition_insertion {corner clock} {
+    set file $::views/scu_link_ports_$corner.txt
+    if {![file isfile $file]} {
+        error "no file $file"
     }
-    check "$clock port registers" {
-        set chosen {}
-        foreach inst [dict keys [dict get $arrivals $clock]] {
-            if {[dict exists $registers $inst]} {
-                lappend chosen $inst
-            }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^$clock +(\\S+)" $text -> insertion]} {
+        error "no $clock line in $file"
+    }
+    return $insertion
+}
+
+# Interfaces: a name, its clock and its ports or partition pins. The scan
+# ports are left out (specification, section 10.3).
+set interfaces {}
+if {$level eq "scu_link"} {
+    lappend interfaces core clk_core [get_ports {tx_* rx_* reg_* link_up*}]
+    for {set link 0} {$link < 3} {incr link} {
+        set ports [get_ports [list phy_tx_valid\[$link\] phy_tx_sop\[$link\] phy_rx_valid\[$link\] phy_rx_sop\[$link\]]]
+        for {set bit [expr {16 * $link}]} {$bit < 16 * ($link + 1)} {incr bit} {
+            lappend ports {*}[get_ports [list phy_tx_data\[$bit\] phy_rx_data\[$bit\]]]
         }
-        if {![llength $chosen]} {
-            error "none of the [dict size [dict get $arrivals $clock]] $clock registers is a port register"
+        lappend interfaces phy$link clk_link $ports
+    }
+} else {
+    lappend interfaces axi clk_core [get_ports {m_axi_* irq}]
+    lappend interfaces ring clk_ring [get_ports ring_*]
+    foreach inst [get_cells -filter "ref_name == scu_link"] {
+        set name [get_full_name $inst]
+        lappend interfaces $name clk_core [get_pins [list $name/tx_* $name/rx_* $name/reg_* $name/link_up*]]
+    }
+}
+
+foreach {interface clock objects} $interfaces {
+    check "$interface port registers" {
+        set registers [port_registers $objects]
+        if {![dict size $registers]} {
+            error "no register on the paths of [llength $objects] $interface ports"
         }
         set figures {}
         set details {}
         foreach corner {slow fast} {
-            set times [lmap inst $chosen {dict get $arrivals $clock $inst $corner}]
+            set times {}
+            dict for {inst found} $registers {
+                if {![dict exists $arrivals $clock $inst $corner]} {
+                    error "$inst has no $clock arrival at the $corner corner"
+                }
+                lappend times [dict get $arrivals $clock $inst $corner]
+            }
+
+            # A partition's side of the interface is its clock pin's arrival
+            # plus the insertion of its own port registers.
+            if {[string match u_link* $interface]} {
+                set vertex [lindex [[get_pins $interface/clk_core] vertices] 0]
+                set pin_times [::clock_arrival::at_vertex $vertex rise 1]
+                if {![dict exists $pin_times clk_core $corner]} {
+                    error "no clk_core arrival at $interface/clk_core"
+                }
+                lappend times [expr {[dict get $pin_times clk_core $corner] * 1e9 + [partition_insertion $corner clk_core]}]
+            }
             lassign [summary $times] spread mean
             dict set figures $corner [list $spread $mean]
             lappend details [format "%s spread %.3f ns, mean insertion %.3f ns" $corner $spread $mean]
         }
-        set detail "[llength $chosen] registers, [join $details {; }]"
+        set detail "[dict size $registers] registers on $clock, [join $details {; }]"
         if {[lindex [dict get $figures slow] 0] > $spread_bound} {
             error "$detail, slow spread above $spread_bound ns"
         }

@@ -35,7 +35,7 @@ run_check() {
 # the default one, so both runs take a bound 0.05 ns above the largest
 # spread that the good database measures.
 run_check "$good" 0.15 "$out/measure.log"
-spread=$(sed -n 's/^[A-Z]* clk_[a-z]* port registers: .* slow spread \([0-9.]*\) ns.*/\1/p' "$out/measure.log" | sort -g | tail -1)
+spread=$(sed -n 's/^[A-Z]* [a-z0-9_]* port registers: .* slow spread \([0-9.]*\) ns.*/\1/p' "$out/measure.log" | sort -g | tail -1)
 if [ -z "$spread" ]; then
   record fail "good database: no spread measured, $(grep -m1 '^FAIL' "$out/measure.log")"
   echo "$passed passed, $failed failed"
@@ -46,7 +46,7 @@ bound=$(printf "%.3f" "$(echo "$spread + 0.05" | bc -l)")
 run_check "$good" "$bound" "$out/good.log"
 status=$?
 if [ $status -eq 0 ] && grep -q '^[0-9]* passed, 0 failed' "$out/good.log"; then
-  record pass "good database at a bound of $bound ns: $(grep '^PASS clk_core port registers' "$out/good.log" | cut -c1-150)"
+  record pass "good database at a bound of $bound ns: $(grep '^PASS core port registers' "$out/good.log" | cut -c1-150)"
 else
   record fail "good database at a bound of $bound ns: exit $status, $(grep -m1 '^FAIL' "$out/good.log" | cut -c1-200)"
 fi
@@ -64,11 +64,11 @@ if [ ! -f "$bad" ]; then
 else
   run_check "$bad" "$bound" "$out/clock_delayed.log"
   status=$?
-  if [ $status -ne 0 ] && grep -q '^FAIL clk_core port registers:' "$out/clock_delayed.log" \
-       && ! grep -q '^FAIL clk_link' "$out/clock_delayed.log"; then
-    record pass "clock_delayed: $(grep '^FAIL clk_core port registers:' "$out/clock_delayed.log" | cut -c1-150)"
+  if [ $status -ne 0 ] && grep -q '^FAIL core port registers:' "$out/clock_delayed.log" \
+       && ! grep -q '^FAIL phy' "$out/clock_delayed.log"; then
+    record pass "clock_delayed: $(grep '^FAIL core port registers:' "$out/clock_delayed.log" | cut -c1-150)"
   else
-    record fail "clock_delayed: exit $status without FAIL clk_core port registers alone, see $out/clock_delayed.log"
+    record fail "clock_delayed: exit $status without FAIL core port registers alone, see $out/clock_delayed.log"
   fi
 fi
 

@@ -108,6 +108,14 @@ reason = "the partition's registers use bits 11:0 and 16 of the 32-bit register 
 # The core-side ports are registered on both sides of the partition edge, so
 # each level takes half of the core period.
 
+# The PHY registers hang on a short branch of their own from the clk_link
+# pin (specification, section 10.1), so the beats are timed at the pin, as
+# the PHYs see them.
+[[timing.offset]]
+name   = ["g_link*.u_lane.u_framer.phy_*", "g_link*.u_lane.u_checker.valid_q*",
+          "g_link*.u_lane.u_checker.sop_q*", "g_link*.u_lane.u_checker.data_q*"]
+reason = "the 108 PHY registers are clocked on their own branch from the clk_link pin, at 2.0 ns against about 3.4 ns for the rest of the domain, so that the PHY beats meet their 5.0 ns budgets at the pin; the PHY ports are timed against the pin"
+
 [[timing.port]]
 name      = ["phy_*"]
 modes     = ["func"]
@@ -115,6 +123,16 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20.0
+against   = "pin"
+
+[[timing.port]]
+name      = ["phy_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+against   = "pin"
 
 [[timing.port]]
 name      = ["tx_*", "rx_*", "reg_*", "link_up*"]

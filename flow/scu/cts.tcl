@@ -61,12 +61,16 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # Each buffer drives at most 8 sinks, the fanout limit of the IHP Liberty.
+# Dummy loads are left out: an inverter hung on a register leaf made 580
+# leaf nets clock trunks under the manufacturability rule, which the router
+# then routed on the lower layers as the leaves they are.
 clock_tree_synthesis \
   -buf_list                 {sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf                 sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size     8 \
   -distance_between_buffers 100 \
+  -dont_use_dummy_load \
   -repair_clock_nets
 step_done "clock trees"
 

@@ -93,14 +93,21 @@ set_output_delay {*}$core_side -max 16.0 $core_outputs
 set_output_delay {*}$core_side -min 0.0  $core_outputs
 
 # clk_link
-set link_side    [at_mean_arrival clk_link]
-set link_inputs  [concat [get_ports phy_* -filter "direction == input"] $link_scan_in]
-set link_outputs [concat [get_ports phy_* -filter "direction == output"] $link_scan_out]
+# The PHY beats are timed at the clk_link pin. The partitions clock their
+# PHY registers on a branch of their own, apart from the rest of the domain,
+# so the domain's mean arrival is no reference for them in flat timing.
+set phy_inputs  [get_ports phy_* -filter "direction == input"]
+set phy_outputs [get_ports phy_* -filter "direction == output"]
+set_input_delay  -clock clk_link -max 16.0 $phy_inputs
+set_input_delay  -clock clk_link -min 0.0  $phy_inputs
+set_output_delay -clock clk_link -max 16.0 $phy_outputs
+set_output_delay -clock clk_link -min 0.0  $phy_outputs
 
-set_input_delay  {*}$link_side -max 16.0 $link_inputs
-set_input_delay  {*}$link_side -min 0.0  $link_inputs
-set_output_delay {*}$link_side -max 16.0 $link_outputs
-set_output_delay {*}$link_side -min 0.0  $link_outputs
+set link_side    [at_mean_arrival clk_link]
+set_input_delay  {*}$link_side -max 16.0 $link_scan_in
+set_input_delay  {*}$link_side -min 0.0  $link_scan_in
+set_output_delay {*}$link_side -max 16.0 $link_scan_out
+set_output_delay {*}$link_side -min 0.0  $link_scan_out
 
 # clk_ring
 set ring_side    [at_mean_arrival clk_ring]

@@ -41,11 +41,13 @@ set_load 0.010 [get_ports {tx_* rx_* link_up reg_* scan_out*} -filter "direction
 # clk_link interface: PHY beats
 # -----------------------------------------------------------------------------
 
-set link_outside [at_mean_arrival clk_link]
-set_input_delay  {*}$link_outside -max 5.0 [get_ports phy_rx_*]
-set_input_delay  {*}$link_outside -min 0.0 [get_ports phy_rx_*]
-set_output_delay {*}$link_outside -max 5.0 [get_ports phy_tx_*]
-set_output_delay {*}$link_outside -min 0.0 [get_ports phy_tx_*]
+# The beats are timed at the clk_link pin, as the PHYs see them. The PHY
+# registers hang on a short branch of their own, clocked apart from the
+# rest of the domain, so the budget does not follow the domain's mean.
+set_input_delay  -clock clk_link -max 5.0 [get_ports phy_rx_*]
+set_input_delay  -clock clk_link -min 0.0 [get_ports phy_rx_*]
+set_output_delay -clock clk_link -max 5.0 [get_ports phy_tx_*]
+set_output_delay -clock clk_link -min 0.0 [get_ports phy_tx_*]
 
 # -----------------------------------------------------------------------------
 # clk_core interface: transfers, registers and status
@@ -82,6 +84,7 @@ set_input_delay  {*}$core_outside -max 3.5 $core_scan_in
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 3.5 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set link_outside [at_mean_arrival clk_link]
 set_input_delay  {*}$link_outside -max 5.0 $link_scan_in
 set_input_delay  {*}$link_outside -min 0.0 $link_scan_in
 set_output_delay {*}$link_outside -max 5.0 $link_scan_out

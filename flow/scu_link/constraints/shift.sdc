@@ -45,9 +45,16 @@ set_load 0.010 [get_ports {tx_* rx_* link_up reg_* scan_out*} -filter "direction
 # clk_link ports
 # -----------------------------------------------------------------------------
 
+# PHY beats are timed at the clk_link pin, as in functional mode, because
+# their registers hang on a branch of their own.
+set_input_delay  -clock clk_link -max 16.0 [get_ports phy_rx_*]
+set_input_delay  -clock clk_link -min 0.0  [get_ports phy_rx_*]
+set_output_delay -clock clk_link -max 16.0 [get_ports phy_tx_*]
+set_output_delay -clock clk_link -min 0.0  [get_ports phy_tx_*]
+
 set link_outside  [at_mean_arrival clk_link]
-set link_inputs   [get_ports {phy_rx_* scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set link_outputs  [get_ports {phy_tx_* scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set link_inputs   [get_ports {scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set link_outputs  [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_input_delay  {*}$link_outside -max 16.0 $link_inputs
 set_input_delay  {*}$link_outside -min 0.0  $link_inputs
 set_output_delay {*}$link_outside -max 16.0 $link_outputs
