@@ -164,4 +164,19 @@ report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/
 write_summary groute
 step_done "reports"
 
+# -----------------------------------------------------------------------------
+# Clock trunks
+# -----------------------------------------------------------------------------
+
+# The clock nets above the leaf level are routed first, in a pass of their
+# own with Metal4 as the lowest layer (clock_layers.tcl). Left to the signal
+# route, they ran on Metal2 and Metal3 anywhere in the gcells of their pins,
+# which broke the trunk rule on 444 of 630 nets of the partition. The pass
+# must be the only detailed route of this session.
+source $::env(COMMON)/clock_layers.tcl
+set trunk_nets [clock_trunk_nets $block]
+set trunks_routed [route_clock_trunks $block $trunk_nets \
+                       [list -output_drc $reports/groute_trunk_drc.rpt -verbose 1]]
+puts "clock trunk nets routed first: $trunks_routed of [llength $trunk_nets]"
+
 write_db $::env(BUILD)/6_1_groute.odb

@@ -34,6 +34,18 @@ set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
+# The tree builder gives its root nets a non-default rule, which stopped the
+# incremental route after repair on a lane's hold clock (GRT-0183, heap
+# underflow in the 3D maze). The rule is taken off every clock net.
+set rules_removed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules_removed
+    }
+}
+puts "non-default rules removed: $rules_removed"
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -89,5 +101,20 @@ puts $summary [format "%-22s %10d" "antenna nets" $antenna_nets]
 write_timing_summary $summary
 write_area_summary $summary
 close $summary
+
+# -----------------------------------------------------------------------------
+# Clock trunks
+# -----------------------------------------------------------------------------
+
+# The clock nets above the leaf level are routed first, in a pass of their
+# own with Metal4 as the lowest layer (clock_layers.tcl). Left to the signal
+# route, they ran on Metal2 and Metal3 anywhere in the gcells of their pins,
+# which broke the trunk rule on 444 of 630 nets of the partition. The pass
+# must be the only detailed route of this session.
+source $::env(COMMON)/clock_layers.tcl
+set trunk_nets [clock_trunk_nets $block]
+set trunks_routed [route_clock_trunks $block $trunk_nets \
+                       [list -output_drc $reports/groute_trunk_drc.rpt -verbose 1]]
+puts "clock trunk nets routed first: $trunks_routed of [llength $trunk_nets]"
 
 write_db $::env(BUILD)/6_1_groute.odb
