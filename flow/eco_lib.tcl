@@ -34,6 +34,45 @@ proc destroy_changed_wires {block before} {
   return $count
 }
 
+# The router's guides of a net that a round changed stay in the database as
+# they were, so the next round's repair found a stored route that reached
+# one of a net's seven pins (RSZ-0074 in R27). Inside an incremental global
+# route, each net whose guides miss one of its pins has a pin disconnected
+# and connected again, which marks it for the router, so it is routed afresh
+# before the repair reads it. Returns the number of such nets.
+proc refresh_stale_guides {block} {
+  set stale 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $pins] < 2} continue
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {![llength $boxes]} continue
+    set missed 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set hit 0
+      foreach guide $boxes {
+        if {[$guide xMin] <= [$box xMax] && [$guide xMax] >= [$box xMin] &&
+            [$guide yMin] <= [$box yMax] && [$guide yMax] >= [$box yMin]} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} {
+        set missed 1
+        break
+      }
+    }
+    if {!$missed} continue
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr stale
+  }
+  return $stale
+}
+
 # A pin's name as the timer's commands take it: brackets escaped, as the
 # database keeps them in a name that synthesis flattened
 proc sta_name {iterm} {

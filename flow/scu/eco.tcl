@@ -55,6 +55,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+set stale_guides [refresh_stale_guides $block]
 
 set signatures_before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
@@ -199,6 +200,7 @@ puts $summary [format "%-22s %12d" "cells added" $cells_added]
 puts $summary [format "%-22s %12d" "drivers upsized" $upsized]
 puts $summary [format "%-22s %12d" "clock buffers" $clock_buffers]
 puts $summary [format "%-22s %12d" "nets rerouted" $rerouted]
+puts $summary [format "%-22s %12d" "stale routes renewed" $stale_guides]
 puts $summary [format "%-22s %12d s" "detailed route" $route_seconds]
 puts $summary [format "%-22s %12d" "router markers" $markers]
 puts $summary [format "%-22s %12d" "antenna rounds" $antenna_rounds]

@@ -51,6 +51,7 @@ set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental
+set stale_guides [refresh_stale_guides $block]
 
 set signatures_before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
@@ -146,6 +147,7 @@ puts $summary [format "%-22s %10d" "cells added" $cells_added]
 puts $summary [format "%-22s %10d" "drivers upsized" $upsized]
 puts $summary [format "%-22s %10d" "clock buffers" $clock_buffers]
 puts $summary [format "%-22s %10d" "nets rerouted" $rerouted]
+puts $summary [format "%-22s %10d" "stale routes renewed" $stale_guides]
 puts $summary [format "%-22s %10d s" "detailed route" $route_seconds]
 puts $summary [format "%-22s %10d" "router violations" $violations]
 puts $summary [format "%-22s %10d" "antenna rounds" $antenna_rounds]
