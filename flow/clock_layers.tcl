@@ -216,12 +216,33 @@ proc lift_clock_trunk_guides {block trunks} {
 # meant for the block before its signal nets are routed. Returns the
 # number of nets routed.
 proc route_clock_trunks {block trunks route_options} {
+  # A net with a port pin below Metal4 (the top's clk_ring pin on Metal3)
+  # cannot be reached from Metal4 at the die's edge (DRT-0255), so it is
+  # left to the signal route.
+  set low_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+  set eligible {}
+  foreach net $trunks {
+    set low_pin 0
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getRoutingLevel] < $low_level} {
+            set low_pin 1
+          }
+        }
+      }
+    }
+    if {!$low_pin} {
+      lappend eligible $net
+    }
+  }
+
   set selected {}
-  foreach net [clock_trunk_exceptions $trunks] {
+  foreach net [clock_trunk_exceptions $eligible] {
     dict set selected $net 1
     odb::dbWire_destroy [$net getWire]
   }
-  foreach net $trunks {
+  foreach net $eligible {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set selected $net 1
     }

@@ -144,6 +144,22 @@ proc upsize_overloaded {block report} {
     }
   }
 
+  # A memory's read pin allows 64 fF, about 250 um of routed wire with its
+  # loads. The reroute after each round moved another read pin just over it
+  # (R32: 65.7 fF on B_DOUT[28] after the second round), so a read pin whose
+  # net spans more than 200 um is buffered as well, before it fails.
+  set span_limit [ord::microns_to_dbu 200.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "scu_link"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set box [[$iterm getNet] getTermBBox]
+      if {[$box dx] + [$box dy] > $span_limit && [lsearch -exact $drivers $iterm] < 0} {
+        lappend drivers $iterm
+      }
+    }
+  }
+
   set db [ord::get_db]
   set sized {}
   set buffered 0
@@ -237,4 +253,24 @@ proc split_far_clock_pins {block limit} {
     incr added
   }
   return $added
+}
+
+# repair_antennas places its diodes itself, and in the routed trial of R26
+# one stood over a column of the grid's offset stacks, which the placement
+# check reports as a blocked layer (DPL-0010), while in R29 two stood in the
+# padding of their neighbours (DPL-0011). The legalizer, which keeps the
+# padding, then moves such diodes, and the nets whose pins moved are routed
+# again.
+proc legalize_diodes {block} {
+  global_route -start_incremental
+  set before [net_signatures $block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  set moved [destroy_changed_wires $block $before]
+  global_route -end_incremental
+  puts "antenna diodes legalized: $moved nets to route again"
 }

@@ -108,7 +108,7 @@ groute-%: cts-%
 
 route-%: groute-%
 	$(STAGE) $(BUILD_ROOT)/$*/route.sha \
-	  "$(BUILD_ROOT)/$*/6_1_groute.odb $(FLOW_DIR)/$*/route.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/6_1_groute.odb $(FLOW_DIR)/$*/route.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/eco_lib.tcl" \
 	  "$(BUILD_ROOT)/$*/6_route.odb" \
 	  env $(call stage_env,$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/6_route.log $(FLOW_DIR)/$*/route.tcl
 
@@ -143,16 +143,22 @@ final-%: route-%
 
 # The ECO's database is the partition's signed-off layout and the source of
 # its hand-off views. It runs two rounds of repair, each on the parasitics
-# that the round before extracted (eco.tcl).
+# that the round before extracted (eco.tcl), then puts back on Metal4 and
+# Metal5 the clock trunks that the rounds rerouted below them, and clears the
+# router's markers in a last session (trunk_repair.tcl).
 eco-%: final-%
 	$(STAGE) $(BUILD_ROOT)/$*/eco.sha \
-	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final_slow.spef $(BUILD_ROOT)/$*/6_final_fast.spef $(FLOW_DIR)/$*/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/$*/constraints/shift.sdc $(FLOW_DIR)/libraries.tcl" \
+	  "$(BUILD_ROOT)/$*/6_final.odb $(BUILD_ROOT)/$*/6_final_slow.spef $(BUILD_ROOT)/$*/6_final_fast.spef $(FLOW_DIR)/$*/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/$*/padding.tcl $(FLOW_DIR)/$*/summary.tcl $(FLOW_DIR)/$*/constraints/func.sdc $(FLOW_DIR)/$*/constraints/shift.sdc $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl" \
 	  "$(BUILD_ROOT)/$*/7_eco.odb $(BUILD_ROOT)/$*/7_eco.def $(BUILD_ROOT)/$*/7_eco.v $(BUILD_ROOT)/$*/7_eco.spef $(BUILD_ROOT)/$*/7_eco.gds \
 	   $(BUILD_ROOT)/$*/7_eco_slow.spef $(BUILD_ROOT)/$*/7_eco_fast.spef" \
 	  sh -c 'env $(call stage_env,$*) ECO_IN=6_final ECO_OUT=7_eco_1 \
 	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco_1.log $(FLOW_DIR)/$*/eco.tcl && \
-	         env $(call stage_env,$*) ECO_IN=7_eco_1 ECO_OUT=7_eco \
-	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco.log $(FLOW_DIR)/$*/eco.tcl && \
+	         env $(call stage_env,$*) ECO_IN=7_eco_1 ECO_OUT=7_eco_2 \
+	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco_2.log $(FLOW_DIR)/$*/eco.tcl && \
+	         env $(call stage_env,$*) TRUNK_STEP=route TRUNK_IN=7_eco_2 TRUNK_OUT=7_eco_3 \
+	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call stage_env,$*) TRUNK_STEP=clean TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco \
+	           $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/7_eco.log $(FLOW_DIR)/trunk_repair.tcl && \
 	         $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	           --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_ROOT)/$*/7_eco_klayout.lyt \
 	           --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(BUILD_ROOT)/$* \

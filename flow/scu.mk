@@ -143,7 +143,7 @@ groute-scu: cts-scu
 route-scu: groute-scu
 	$(STAGE) $(TOP_BUILD)/route.sha \
 	  "$(TOP_BUILD)/6_1_groute.odb $(FLOW_DIR)/scu/route.tcl $(FLOW_DIR)/../scripts/utilization.tcl \
-	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
+	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(FLOW_DIR)/eco_lib.tcl" \
 	  "$(TOP_BUILD)/6_route.odb" \
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(ROUTE_RUN) -log $(TOP_BUILD)/6_route.log $(FLOW_DIR)/scu/route.tcl
 
@@ -169,8 +169,9 @@ final-scu: route-scu $(TOP_VIEWS)
 # -----------------------------------------------------------------------------
 
 # The ECO repairs on sign-off's parasitics in two rounds (eco.tcl), reroutes
-# what it changed and streams the GDS again, with the partitions merged. Its
-# database is the top's signed-off layout.
+# what it changed, puts the clock trunks that it rerouted back on Metal4 and
+# Metal5 (trunk_repair.tcl) and streams the GDS again, with the partitions
+# merged. Its database is the top's signed-off layout.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: final-scu
@@ -178,12 +179,17 @@ eco-scu: final-scu
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
 	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
-	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS)" \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) \
+	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco ECO_LAST=1 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco_2 ECO_LAST=1 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_2.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_2 TRUNK_OUT=7_eco_3 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=clean TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/trunk_repair.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'

@@ -50,10 +50,10 @@ write_summary ${name}_before
 remove_fillers
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental
 set stale_guides [refresh_stale_guides $block]
 
@@ -135,23 +135,6 @@ set markers [route_markers $reports/${name}_drc.rpt]
 
 # Diodes go in only on a route without markers, since each round reruns
 # every iteration of the router while markers remain.
-# repair_antennas places its diodes itself, and in the routed trial of R26
-# one stood over a column of the grid's offset stacks, which the placement
-# check reports as a blocked layer (DPL-0010). The legalizer then moves such
-# diodes, and the nets whose pins moved are routed again.
-proc legalize_diodes {block} {
-  global_route -start_incremental
-  set before [net_signatures $block]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  set moved [destroy_changed_wires $block $before]
-  global_route -end_incremental
-  puts "antenna diodes legalized: $moved nets to route again"
-}
 
 # Each antenna round reruns the router's first passes over the whole top
 # (23 min for the first ECO round of R26), so diodes go in only in the last

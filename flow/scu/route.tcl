@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(COMMON)/libraries.tcl
+source $::env(COMMON)/eco_lib.tcl
 read_db $::env(BUILD)/6_1_groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW)/constraints/func.sdc
@@ -64,6 +65,7 @@ close $file
 set antenna_rounds 0
 while {$route_markers == 0 && [check_antennas] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  legalize_diodes $block
   detailed_route {*}$route_options
   incr antenna_rounds
 }

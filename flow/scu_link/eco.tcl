@@ -106,6 +106,7 @@ set route_seconds [expr {[clock seconds] - $start}]
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    legalize_diodes $block
     detailed_route {*}$route_options
     incr antenna_rounds
 }
