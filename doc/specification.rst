@@ -649,11 +649,11 @@ partition. The channel states, the scheduler, the AXI master and the
 store-and-forward path sit in the centre, under the AXI pins, which are centred
 on the north edge over partitions 1 and 2. The descriptor memory sits at the
 north-east corner above partition 3 with its pins facing south, over a band of
-about 71 µm that holds the port registers of partition 3 and the interface of
-the memory. The ring node and the global registers sit at the west end by the
-ring pins. The 128-bit paths are registered at the AXI side and at each
-partition port, so the longest hop runs from the centre to the far end of
-partition 0 or 3, about 1.7 mm.
+about 450 µm of the 570.8 µm strip that holds the port registers of partition
+3 and the interface of the memory. The ring node and the global registers sit
+at the west end by the ring pins. The 128-bit paths are registered at the AXI
+side and at each partition port, so the longest hop runs from the centre to
+the far end of partition 0 or 3, about 2.1 mm on the frozen outline.
 
 7.5 Pins
 --------
@@ -703,6 +703,15 @@ a band of 0.62 µm. Routing tracks follow the pitches of the technology LEF, wit
 Metal5 at 0.42 µm rather than the 0.48 µm of the track script of the platform.
 At 0.48 µm each free line would block about 1.7 router tracks, 39% of Metal5
 instead of 20%.
+
+The global-route stage of each level routes the clock trunk nets first, in
+a detailed route of their own with Metal4 as the lowest layer, so that a pin
+below Metal4 is reached only by the via stack over its access point. Left to
+the signal route, the router used Metal2 and Metal3 anywhere in the gcell of
+a trunk's pin (7.2 µm), well beyond the two pitches of an access patch. The
+signal route and the ECO can still tear a trunk up and route it again, and
+the rule report counts such nets. The top's tree is built without dummy
+loads, since an inverter hung on a register leaf makes that leaf a trunk.
 
 The rule report reads the rules as follows. An access patch is a shape on
 Metal1 to Metal3 that lies within two routing pitches of its own layer around

@@ -73,11 +73,14 @@ step_done "antenna diodes"
 # -----------------------------------------------------------------------------
 
 # Metal2 and Metal3 are held back most, because crowding them slows the
-# detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# detailed router. On the frozen outline the strip is 570.8 um tall, and with
+# 0.65 and 0.5 on those layers the global route still overflowed after 80
+# rerouting iterations (an hour, R33), so the top takes the partition's
+# figures.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # The route stage starts only if this report and those of the repair rounds
 # stay empty.
