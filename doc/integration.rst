@@ -11,16 +11,15 @@ SCU integration notes
 
 The SCU is handed to chip integration as one hard block, the top level
 ``scu``, which holds four hardened link partitions (``scu_link``, instances
-``u_link0`` to ``u_link3``) in a row along its south edge. The partition was
-signed off in R26 on the ECO database of R25. The top was routed and repaired
-in R27 and signed off in R28, whose verdict is OPEN (section 8.3). Every
-figure below names the run or document that it comes from.
-
-The next pass rebuilds the outline at RTL freeze (SCU specification, section
-7.1.2): the partition becomes 1,038.4 µm wide at a pitch of 1,058.4 µm, and
-the die 4,247.2 µm wide. Positions, sizes and clock figures of this document
-are those of R25 and R27 and will change with that pass. ``make
-integration-figures`` prints them again from the databases in ``build/``.
+``u_link0`` to ``u_link3``) in a row along its south edge. The outline is the
+one frozen with the RTL (SCU specification, section 7.1.2). The partition
+has been rebuilt on it (R32) and signed off (R35), and its figures below
+come from that database.
+The top has been placed and globally routed on it (R33) but not yet routed in
+detail or signed off, so the top's pin positions, straps, feed points, drop
+and clock figures below are still those of the routed pass on the earlier
+outline (R27, R28) and are marked so. ``make integration-figures`` prints them
+again from the databases in ``build/``.
 
 ``make views`` builds the hand-off set from the signed-off databases into
 ``build/views/``, one folder for each level, and lists each file with its
@@ -43,7 +42,7 @@ SDC, func and shift, resolved           both          port delays tied to a name
                                                       without the sign-off tools
 SDC, func and shift, source             both          the files that sign-off read
 Database                                ``scu``       the routed top after its ECO
-Sign-off report                         both          ``report.json`` of R26 and R28
+Sign-off report                         both          ``report.json`` of R35 and R28
 ======================================  ============  ==================================================
 
 The source constraints call the sign-off command's clock helper, so the
@@ -60,21 +59,22 @@ the worst slack of each level, mode and corner within 3 ps of sign-off's.
 -----------
 
 All partitions are placed in orientation R0 with their origins at
-y = 42.0 µm, the south gap that holds the PHY pins' nets, the ``clk_link``
+y = 21.0 µm, the south gap that holds the PHY pins' nets, the ``clk_link``
 trunk and the hold delay of the PHY inputs. The following table gives the
-outline today and the figures that the next pass fixes.
+frozen outline.
 
 ==================================  ==================================  ==========================
-Figure                              Today                               Next pass
+Figure                              Value                               Source
 ==================================  ==================================  ==========================
-Die (w x h)                         3,340.0 x 2,827.44 µm (R27)         4,247.2 µm wide
-Partition (w x h)                   811.6 x 2,060.1 µm (R25)            1,038.4 µm wide
-Partition pitch                     831.6 µm                            1,058.4 µm
-Partition origins in x              16.8, 848.4, 1,680.0, 2,511.6 µm    16.8 + 1,058.4 p µm
-Channel between partitions          20.0 µm                             20.0 µm
-West and east margins               16.8 µm                             16.8 µm
-South gap                           42.0 µm                             42.0 µm
-Strip above the partitions          725.34 µm                           set by the new databases
+Die (w x h)                         4,247.2 x 2,245.32 µm, 9.54 mm²,    R33 floorplan
+                                    1.89:1
+Partition (w x h)                   1,038.4 x 1,644.3 µm                R32
+Partition pitch                     1,058.4 µm (14 strap pitches)       specification 7.2
+Partition origins in x              16.8 + 1,058.4 p µm, p = 0 to 3     R33 floorplan
+Channel between partitions          20.0 µm                             specification 7.2
+West and east margins               16.8 µm                             specification 7.1.2
+South gap                           21.0 µm                             R33 floorplan
+Strip above the partitions          4,213.6 x 570.78 µm (151 rows)      R33 floorplan
 ==================================  ==================================  ==========================
 
 The channels between partitions hold no logic. Every pin of the top lies on
@@ -87,8 +87,10 @@ partitions.
 The top has 1,089 signal pins: 413 on the north edge and 434 on the south
 edge on Metal4, 104 on the west edge and 138 on the east edge on Metal3. The
 following table gives their order along each edge. Positions are pin centres
-in the R27 database, measured from the die origin along the edge, x on the
-north and south edges and y on the west and east edges. Within a bus the bits
+in the R27 database on the earlier outline (3,340 µm wide), measured from
+the die origin along the edge, x on the north and south edges and y on the
+west and east edges. The order holds on the frozen outline, and the
+positions follow from its floorplan script. Within a bus the bits
 ascend from west to east or from south to north.
 
 =======  ===========================================  =====  =========================  ============
@@ -121,25 +123,29 @@ Each PHY group lies under the matching PHY pins of its partition
 -------------------------
 
 The partition's abstract LEF has 376 signal pins on the north edge and 110 on
-the south edge, all on Metal4 at a pitch of 0.96 µm within a group. The following table gives
-their order, in the R25 database, measured in x from the partition's origin.
+the south edge, all on Metal4 at a pitch of 0.96 µm within a group. The
+following table gives their order in the R32 database, measured in x from
+the partition's origin.
 
-=======  ==============================================================  =====  =====================
+=======  ==============================================================  =====  =======================
 Edge     Pins, in order                                                  Count  Position
-=======  ==============================================================  =====  =====================
-south    ``phy_*`` of local link 0, ordered as at the top                36     202.08 to 235.68 µm
-south    ``clk_link``, ``rst_link_n``                                    2      403.20, 408.00 µm
-south    ``phy_*`` of local link 1                                       36     419.04 to 452.64 µm
-south    ``phy_*`` of local link 2                                       36     551.52 to 585.12 µm
-north    ``tx_credit``, ``tx_data``, ``tx_link``, ``tx_mask``,           136    260.64 to 390.24 µm
+=======  ==============================================================  =====  =======================
+south    ``phy_*`` of local links 0 to 2, each link's group ordered as   108    271.20 to 736.80 µm
+         at the top
+south    ``clk_link``, ``rst_link_n``                                    2      516.96, 521.76 µm
+north    ``tx_credit``, ``tx_data``, ``tx_link``, ``tx_mask``,           136    373.92 to 503.52 µm
          ``tx_valid``
-north    ``clk_core``, ``rst_core_n``                                    2      403.20, 408.00 µm
-north    ``rx_credit``, ``rx_data``, ``rx_link``, ``rx_mask``,           136    531.36 to 660.96 µm
+north    ``clk_core``, ``rst_core_n``                                    2      516.96, 521.76 µm
+north    ``rx_credit``, ``rx_data``, ``rx_link``, ``rx_mask``,           136    565.92 to 695.52 µm
          ``rx_valid``
-north    ``link_up``, ``reg_ack``, ``reg_addr``, ``reg_rdata``,          76     679.20 to 751.20 µm
+north    ``link_up``, ``reg_ack``, ``reg_addr``, ``reg_rdata``,          76     905.76 to 977.76 µm
          ``reg_req``, ``reg_wdata``, ``reg_write``
-north    ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``           26     777.12 to 801.12 µm
-=======  ==============================================================  =====  =====================
+north    ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``           26     1,003.68 to 1,027.68 µm
+=======  ==============================================================  =====  =======================
+
+The partition's Metal5 obstruction leaves the free tracks open (section 4),
+and its TopMetal1 holds only its 14 straps of each net, which are its supply
+pins.
 
 3. Supplies
 ===========
@@ -151,7 +157,7 @@ The block has one supply and one ground net, ``VDD`` and ``VSS``, at 1.2 V
 nominal. Its TopMetal1 straps run north to south over the whole die, the
 partitions included, and are its supply pins. TopMetal2 is left to the chip,
 and the block has no shape on it. The following table gives the straps of
-the R27 database.
+the R27 database on the earlier outline, and of the partition's R32 database.
 
 =========================  =========================================  ==========================
 Figure                     ``VDD``                                    ``VSS``
@@ -159,8 +165,8 @@ Figure                     ``VDD``                                    ``VSS``
 Straps                     44, x = 26.25 + 75.6 i µm                  44, x = 64.05 + 75.6 i µm
 Width                      3.6 µm                                     3.6 µm
 Pin shapes                 88, one at each end of each strap          88
-Partition straps           11, x = 9.45 + 75.6 i µm from the          11, x = 47.25 + 75.6 i µm
-                           partition's origin
+Partition straps           14, x = 9.45 + 75.6 i µm from the          14, x = 47.25 + 75.6 i µm
+                           partition's origin (R32)
 =========================  =========================================  ==========================
 
 The partition pitch is a whole number of strap pitches, so the partition's
@@ -183,7 +189,7 @@ the following table gives.
 ============  ======  ========================================  ======
 Level         Share   Worst static drop                         Run
 ============  ======  ========================================  ======
-``scu_link``  2.0%    0.125% (1.50 mV, ``VSS``)                 R26
+``scu_link``  2.0%    0.077% (0.93 mV)                          R35
 ``scu``       1.0%    0.176% (2.11 mV, ``VDD``)                 R28
 ============  ======  ========================================  ======
 
@@ -205,7 +211,7 @@ Line width                  0.20 µm
 Band kept clear             0.62 µm, the line and 0.21 µm on each side
 Neighbouring shapes         keep the spacing that the technology LEF's table
                             gives for their width and parallel run length
-Exceptions                  0 at both levels (rule report on R25 and R27)
+Exceptions                  0 in the partition (R32) and the top (R27)
 ==========================  ==================================================
 
 5. Clocks
@@ -246,11 +252,22 @@ Pin            Corner  Top's registers,  Top's registers,  Partition clock     P
 ``clk_ring``   fast    0.232 ns          0.213 to 0.250    -                   -
 =============  ======  ================  ================  ==================  ==================
 
-Ranges are in ns. The partition's own mean insertion is 1.666, 1.028 and
-0.668 ns on ``clk_core`` and 3.556, 2.202 and 1.453 ns on ``clk_link`` at the
-slow, typical and fast corners (R26). On ``clk_link`` the partitions'
-registers are therefore clocked about 4.07 ns after the pin at the slow
-corner.
+Ranges are in ns, and the table is that of the earlier outline (R27). On
+the frozen outline the partition's own insertion, from its R32 database with
+sign-off's extraction, is as the following table gives. Its 108 PHY
+registers hang on a branch of their own from the ``clk_link`` pin (SCU
+specification, section 10.1), so the PHY beats see only that branch.
+
+=============  ======  ====================  ====================  ====================
+Pin            Corner  Registers, mean       Registers, range      PHY registers, mean
+=============  ======  ====================  ====================  ====================
+``clk_core``   slow    1.615 ns              1.354 to 1.869 ns     -
+``clk_core``   typ     0.998 ns              0.840 to 1.160 ns     -
+``clk_core``   fast    0.649 ns              0.558 to 0.770 ns     -
+``clk_link``   slow    2.711 ns              1.932 to 3.073 ns     1.938 ns
+``clk_link``   typ     1.696 ns              1.210 to 1.914 ns     1.210 ns
+``clk_link``   fast    1.134 ns              0.820 to 1.270 ns     0.830 ns
+=============  ======  ====================  ====================  ====================
 
 The chip balances ``clk_core`` and ``clk_ring`` against the mean at the
 top's registers, because the port budgets count from it (section 5.2). The
@@ -369,7 +386,7 @@ after 1 h 45 min on this die (R21).
 ============  ======================  =====  ============  ======
 Level         Rule sets               Rules  Markers       Run
 ============  ======================  =====  ============  ======
-``scu_link``  main and extra          862    0             R26
+``scu_link``  main and extra          862    0             R35
 ``scu``       main                    590    0             R28
 ============  ======================  =====  ============  ======
 
@@ -378,31 +395,18 @@ LVS is clean at both levels, and neither level has an antenna violation.
 8.3 Open items
 --------------
 
-The top is not signed off. Its sign-off (R28) ends in SIGNOFF OPEN with the
-following items open.
+The top is not signed off. On the frozen outline it has been placed and
+globally routed (R33), where ``clk_core`` setup misses by 2.07 ns through the
+store-and-forward adder, whose cells spread over 1.9 mm of the 570.8 µm
+strip, and where the PHY transmit outputs meet their 5.0 ns budget with
++0.95 ns. Its detailed route, ECO and sign-off are not yet done. The last
+sign-off of the top (R28, earlier outline) ended in SIGNOFF OPEN.
 
-* Setup misses by 0.096 ns at 6 of 23,447 ``clk_core`` endpoints, which the
-  ECO's second round left when its setup repair stopped on a global-route
-  error (R27).
-* The PHY transmit outputs miss their 5.0 ns output budget by 0.619 ns at 216
-  of 497 endpoints. Their clock-to-output arc of 4.58 ns is almost all the
-  partition's ``clk_link`` insertion.
-* Slew is over its limit at 2 pins (2.578 ns against 2.507 ns) and
-  capacitance at up to 8 pins (389 fF against 300 fF).
-* Clock slew is 152.3 ps against 150 ps at 1 of 11,147 clock pins, at the
-  typical corner.
-
-The project's own checks leave the following open (R25, R27).
-
-* The port-register spread of ``clk_core`` at the top is 1.561 ns against
-  0.15 ns, and in the partition 0.187 ns on ``clk_core`` and 0.544 ns on
-  ``clk_link``.
-* Clock trunks run below Metal4 beyond the pin access at 474 of 634 trunk
-  nets in the partition and 1,502 of 1,992 in the top, and one antenna diode
-  in the partition lacks its padding.
-* Flat timing of both levels in one session misses ``clk_link`` setup by
-  1.857 ns on the PHY receive inputs, through the eight hold delay cells that
-  the top added on each of them.
+The partition is signed off on the frozen outline (R35, SIGNOFF PASS). Its
+own checks on the same database leave one item open: its core-side port
+registers spread by 0.189 ns at the slow corner against 0.15 ns. Its rule
+report shows no exception to any of the three rules, and its PHY registers
+spread by at most 0.044 ns on each link.
 
 In the top's GDS, 100 cells of the partition's hierarchy (standard cells,
 memory cells and vias) hold every shape twice, because the top's stream reads

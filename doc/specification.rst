@@ -561,8 +561,8 @@ in groups of five). That gives 433 rows of cells and a die of 435 rows,
 1,644.3 µm, at 56.2% on the routed pass's cell area. The four partitions and
 the margins of 16.8 µm make the die 4,247.2 µm wide, so the strip is
 4,213.6 µm wide. Its rows are counted in the same way from the top's scan
-netlist (section 7.4). With the 42.0 µm south gap and the clearance above the
-partitions' north pins the die is 4,247.2 x 2,264.2 µm. The following table
+netlist (section 7.4). With the 21.0 µm south gap and the clearance above the
+partitions' north pins the die is 4,247.2 x 2,245.3 µm. The following table
 compares the frozen outline with the outline of the routed pass.
 
 ==========================  ======================  ======================
@@ -573,9 +573,9 @@ Partition (w x h)           811.6 x 2,022.3 µm      1,038.4 x 1,644.3 µm
 Partition die area          1.67 mm²                1.707 mm²
 Partition utilization       57.5%                   56%
 Strip (w x h)               3,306.4 x 722.0 µm      4,213.6 x 570.8 µm
-Die (w x h)                 3,340.0 x 2,831.2 µm    4,247.2 x 2,264.2 µm
-Die area                    9.46 mm²                9.62 mm²
-Aspect ratio                1.18:1                  1.88:1
+Die (w x h)                 3,340.0 x 2,827.4 µm    4,247.2 x 2,245.3 µm
+Die area                    9.44 mm²                9.54 mm²
+Aspect ratio                1.18:1                  1.89:1
 ==========================  ======================  ======================
 
 The die areas stay within the goals of the sign-off limits, 1.71 mm² for the
@@ -594,11 +594,14 @@ routing layers (Metal2 and Metal4, 0.48 µm), so every partition's north-edge
 pins lie on the vertical tracks of the top.
 
 Metal5 runs horizontally, so the free Metal5 tracks (section 8) constrain only
-the partition origins in y. The origins are at y = 42.0 µm, twenty periods of
+the partition origins in y. The origins are at y = 21.0 µm, ten periods of
 2.1 µm, so the free tracks counted from the origin of a partition continue
 those of the die. The south gap holds the PHY pins and port buffers, the
 ``clk_link`` trunk, the ``rst_link_n`` net and the hold delay of the PHY
-inputs (section 10).
+inputs (section 10). The routed pass needed 42.0 µm for about 1,100 hold
+delay cells on the PHY inputs; with the PHY registers on their own branch
+the top's trunk insertion alone is left to them, and 21.0 µm routes without
+overflow (R33).
 
 7.3 Partition
 -------------

@@ -9,8 +9,8 @@ VIEWS_RUN     = openroad -exit -no_init -threads 2
 
 # Runs that built and signed off the databases in build/, as the table of
 # runs names them. They go into the manifest and change with each pass.
-LAYOUT_RUN_scu_link  ?= R25
-SIGNOFF_RUN_scu_link ?= R26
+LAYOUT_RUN_scu_link  ?= R32
+SIGNOFF_RUN_scu_link ?= R35
 LAYOUT_RUN_scu       ?= R27
 SIGNOFF_RUN_scu      ?= R28
 

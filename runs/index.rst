@@ -71,6 +71,21 @@ R27     9a1870f     scu         routed, ECO   -0.096 / -0.619 /       -0.353 ns 
                                 GDS           RC)
 R28     e105b1b     scu         sign-off,     -0.096 / -0.619 /       -0.353 ns    +0.031 ns    0           0      1.24 mm², 56.3% of the       ``r28_top_signoff.rst``
                                 recorded      - (signoff)                                                          strip
+R29     98434eb     scu_link    tree and      +0.173 / +0.991 / -     0            -0.073 ns    0           -      560,336 µm², 56.4%           ``r29_link_freeze_clock_plan.rst``
+                                global        (global route,
+                                route trials  trial 3)
+R30     98434eb     scu         tree trial    -0.57 / - / -           -15.1 ns     +0.023 ns    -           -      3,835 level buffers          ``r30_top_port_level_trial.rst``
+R31     1be6e0c     scu_link    trunk route   -                       -            -            -           0      trunks 444 to 138            ``r31_clock_trunk_rule.rst``
+                                trials
+R32     2d94b3c     scu_link    routed, ECO,  +0.650 / +0.114 / -     0            +0.030 ns    0           0      552,864 µm², 55.7%           ``r32_link_freeze_route.rst``
+                                trunk repair  (sign-off's RC)
+R33     89ce43b     scu         global route  -2.066 / +0.951 /       -233.8 ns    -0.128 ns    0           -      1.26 mm², strip 4,213.6 x    ``r33_top_freeze_route.rst``
+                                              +21.595                                                              570.8 µm
+R34     7f1dd13     both        bench,        -                       -            -            -           -      11 of 11 runs pass;          ``r34_bench_restart_survivors.rst``
+                                mutants                                                                            scu 86.7% / 80%
+R35     89ce43b     scu_link    sign-off,     +0.114 (signoff)        0            +0.029 ns    0           0      552,864 µm², 55.7%           ``r35_link_freeze_signoff.rst``
+                                recorded,
+                                PASS
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

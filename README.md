@@ -8,64 +8,72 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![Routed top with its four partitions](runs/scu_route.png)
+![The top placed on the frozen outline, partitions in grey](runs/scu_place.png)
 
-**The partition `scu_link` is signed off**: its recorded `signoff` run
-(R26) ends in SIGNOFF PASS with all 28 checks passed. **The top `scu` is not
-signed off**: its recorded run (R28) ends in SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical are open, each with its row in `signoff/pending`. The RTL is frozen
-(specification, section 7.1.2). The figures below come from the runs in
-the last column, whose records in `runs/` give the commit of each; the
-recorded sign-off figures of both levels are in `runs/signoff.csv`. The
-picture is the routed top after its ECO (R27).
+The outline frozen with the RTL is built: partitions of 1,038.4 x 1,644.3 um
+at a pitch of 1,058.4 um, and a die of 4,247.2 x 2,245.3 um (1.89:1,
+specification, section 7.1.2). **The partition `scu_link` is signed off on
+it**: its recorded `signoff` run (R35) ends in SIGNOFF PASS with all 29
+checks passed, and its own rule report shows no exception to any of the
+three rules. **The top `scu` is not signed off**: on the frozen outline it is placed and globally routed (R33, the
+picture above), with clk_core 2.07 ns short and five gcells one track over
+capacity after the repair rounds, so its detailed route, ECO and sign-off
+are not done. The RTL is frozen; the one change since freeze fixes a fault
+that a failing bench case found (R34). The figures below
+come from the runs in the last column at the commits that their records
+give; the recorded sign-off figures are in `runs/signoff.csv`. Figures of
+the top marked R27 or R28 are of the earlier, 3,340 um wide outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` +0.513 ns (sign-off: worst setup +0.190 ns over both clocks); `scu` sign-off -0.096 ns at 6 of 23,447 endpoints | R26, R28 |
-| Link clock, slow corner | 100 MHz | `scu_link` +0.190 ns in sign-off; `scu` PHY transmit outputs -0.619 ns at 216 of 497 (the partition's 3.96 ns of clk_link insertion) | R26, R28 |
-| Ring clock | 25 MHz | `scu` +21.77 ns | R27 |
-| Hold, slow and fast corners | met | `scu_link` +0.027 ns in sign-off; `scu` met in sign-off, +0.031 ns in the flow | R26, R28 |
-| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R26 |
-| Acknowledge return | <= 10 link cycles | 8 | R26 |
-| Ring answer | <= 8 ring cycles | 6, and within the bound with eight channels fetching back to back | R22 |
-| Utilization | 56% | `scu_link` 57.6% routed; `scu` strip 56.3% routed | R26, R27 |
-| Outline | about 2:1 | routed pass 3,340 x 2,831.2 um (1.18:1); at RTL freeze 4,247.2 x 2,249.1 um (1.89:1) | R27, specification 7.1.2 |
-| Cells, synthesized (without buffers and ties) | at most 1.5 x 34,000 and 1.5 x 26,000 | 17,746 per partition; 38,259 top | R20, R21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90%, 90%; `scu` 87%, 75% | R26, R28 |
-| Gate-level simulation | every run passes | `scu_link` every run on both netlists from three random starts and all ones; `scu` every run passes | R26, R28 |
-| Coverage, lines and branches | 90% | `scu_link` passes; `scu` passes | R26, R28 |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.125%; `scu` 0.176% | R26, R28 |
-| Power, workload | - | `scu_link` 17.25 mW; `scu` 111.6 mW, of which 69.1 mW in the partitions' and memory's views | R26, R28 |
-| Clock slew, typical corner | at most 150 ps | `scu_link` 101 ps; `scu` 152.3 ps at 1 of 11,147 clock pins | R26, R28 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` 0.187 ns clk_core, 0.544 ns clk_link; `scu` clk_core 1.561 ns | own check on R25 and R27 |
-| Manufacturability rule report | zero exceptions | `scu_link`: trunks 474, padding 1, free tracks 0; `scu`: trunks 1,502, padding 0, free tracks 0 | own check on R25 and R27 |
-| Scan shift, every chain | passes | `scu_link` 12 of 12 chains; `scu` all 68 chains through both levels | own check on R25 and R27 |
-| Four-state reset check | no control output unknown | 36 of 36 outputs known | own check on R27 |
-| Flat timing, both levels in one session | met | func setup clk_core -0.096 ns, clk_link -1.857 ns (PHY receive inputs through hold delay cells); hold and shift mode met | own check on R27 |
-| DRC, LVS | clean | `scu_link` clean; `scu` DRC (the kit's main rules) and LVS clean | R26, R28 |
+| Core clock, slow corner | 140 MHz | `scu_link` +0.650 ns after its ECO (sign-off: worst setup +0.114 ns over both clocks); `scu` -2.066 ns at global route (132 endpoints) | R32, R35, R33 |
+| Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; `scu` PHY transmit outputs +0.951 ns at global route, -0.619 ns in R28 | R35, R33 |
+| Ring clock | 25 MHz | `scu` +21.6 ns at global route | R33 |
+| Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off; `scu` -0.128 ns at global route | R35, R33 |
+| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R34 |
+| Acknowledge return | <= 10 link cycles | 8 | R34 |
+| Ring answer | <= 8 ring cycles | 6 | R34 |
+| Utilization | 56% | `scu_link` 55.7% in sign-off; `scu` strip 54.9% after its clock tree | R35, R33 |
+| Outline | about 2:1 | 4,247.2 x 2,245.3 um, 1.89:1 | R33 |
+| Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (met in sign-off); 9,536,324 um2 | R35, R33 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90%, 90%; `scu` 86.7%, 80% | R35, R34 |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.019 to 0.044 ns; `scu` not measured on the frozen outline | own check on R32 |
+| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` not routed on the frozen outline (R27: 1,502, 0, 0) | own check on R32 |
+| Scan shift, every chain | passes | `scu_link` 12 of 12 chains | own check on R32 |
+| Four-state reset check | no control output unknown | 36 of 36 outputs known | own check, RTL of R34 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.077%; `scu` not analysed on the frozen outline (R28: 0.176%) | R35, R28 |
+| DRC, LVS | clean | `scu_link` clean (main and extra rules); `scu` not routed on the frozen outline | R35 |
+| Power, workload | - | `scu_link` 16.52 mW | R35 |
+| Clock slew, typical corner | at most 150 ps | `scu_link` 117 ps | R35 |
 
-Closed: the specification, interface and protocol models; the RTL of both
-levels, frozen; the bench, with every run passing at both levels; the
-partition, signed off (R26); the top's route, without router markers or
-antenna nets (R27). Open, with causes in the run records and each miss in
+Closed: the outline at RTL freeze at both levels; the partition's clock
+plan, with its PHY registers on a branch of their own at 2.0 ns and the
+PHY beats timed at the pin (specification, section 10.1); the partition's
+rule report at zero for each rule; the ECO of both levels renews global
+routes whose guides miss a pin of their net (the cause of the RSZ-0074 stop
+in R27), which let `repair_design` complete on a replay of R27's second
+round and renewed 5 such routes in the partition's second round (R32); the
+bench, with a new case that found and now covers a fault of the descriptor
+sequence. Open, each with its cause in the run records and its row in
 `signoff/pending`:
 
-- the partition's clk_link insertion of about 4 ns (3.96 ns in its views),
-  which comes from clock feedthroughs in its side channel (R18 has a tree
-  trial). At the top it leaves the PHY transmit outputs 0.62 ns short of
-  the 5.0 ns output budget, and made the top's hold repair put eight delay
-  cells on each PHY receive input, which flat timing reads as a 1.86 ns
-  setup miss. It also sets the port spread of both levels;
-- the top's last ECO round, whose setup repair stopped on a global-route
-  error (RSZ-0074), leaving 6 clk_core endpoints at -0.096 ns and
-  electrical misses at 10 pins (R27);
-- one clock pin of the top at 152.3 ps of slew (R28);
-- clock trunks below Metal4 at both levels (own rule report), and one
-  padding exception in the partition;
+- the top: detailed route, ECO and sign-off on the frozen outline, with
+  clk_core 2.07 ns short at global route through the store-and-forward
+  adder, whose cells spread over 1.9 mm of the 570.8 um strip, and five
+  gcells one track over capacity after the repair rounds (R33); a placement
+  region for the adder stopped the placer's rebuffering (RSZ-2008), and the
+  top's ECO has therefore not yet run end to end with the committed stage;
+- the top's port-register spread, whose levelling by leaf buffers cost
+  3,835 buffers for 0.18 ns (R30), and the partition's core side at
+  0.189 ns (R32);
+- flat timing and the four-state reset check, which need the routed top;
+- eight of the top's mutants survive; each is argued equivalent, too long to
+  reach, or seen only in timing that the specification leaves free (R34);
+- `make signoff` from a clean checkout has not been run on this outline;
 - the top's DRC runs the kit's main rules only (`extra_rules = false`, as
   the release bars do above 10,000 cells), because two of its extra decks
-  ran single-threaded for over 1 h 45 min on this die (R21); the
-  partition's run checks both;
-- the outline at RTL freeze, which the next pass builds.
+  ran single-threaded for over 1 h 45 min (R21); the partition's run checks
+  both.
 
 ## Tools
 
@@ -83,7 +91,9 @@ SG13G2 PDK under `PDK_ROOT`. `make model` also needs `rumur` (Debian package
 | `make unit` | unit tests of the staging FIFO, FP64 adder, partition and top |
 | `make model` | the Murphi models of the link protocol |
 | `make eco-scu_link`, `make eco-scu` | the flow of each level to a routed database and GDS, with its ECO on sign-off's parasitics |
-| `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and constraints |
+| `make layouts` | both levels to their ECO databases and GDS, with the partition's timing views |
+| `make views` | the hand-off views from the signed-off databases: GDS, LEF, Liberty for each corner, netlists, parasitics, resolved and source constraints, the top's database, with a manifest |
+| `make integration-figures` | the outline, pin, supply and clock figures of the integration notes, from the databases |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make own-checks` | rule report, scan shift, port-register skew, flat timing, utilization and the four-state reset check |
 | `signoff run signoff/NAME.toml` | the sign-off of level NAME |
