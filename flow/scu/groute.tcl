@@ -153,6 +153,25 @@ step_done "repair round 1"
 repair_round 2
 step_done "repair round 2"
 
+# The incremental reroutes of the rounds keep every route that they do not
+# touch, and on the frozen outline the second one left five gcells one track
+# over capacity (R33). The whole block is then routed again from scratch,
+# which had cleared the same placement, and the stage stops if that fails.
+set overflow_reports {}
+foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
+  if {[file size $report] > 0} {
+    lappend overflow_reports $report
+  }
+}
+if {[llength $overflow_reports]} {
+  file delete {*}$overflow_reports
+  global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $reports/groute_congestion.rpt \
+    -verbose
+  step_done "global route again"
+}
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
