@@ -58,8 +58,15 @@ the PHY ports are timed against the ``clk_link`` pin (specification, section
 3. Own checks on the same database
 ==================================
 
-The rule report shows 0 exceptions to each rule (511 clock trunk nets, 7,324
-padded cells, 782 free lines). The floorplan and utilization check passes
+The rule report (``LEVEL=scu_link openroad -exit -no_init
+scripts/rule_report.tcl``) shows 0 exceptions to each rule:
+
+.. code-block:: text
+
+   PASS clock trunks: 0 exceptions in 511 clock trunk nets of clk_core, clk_link (23978 shapes, 11426 access patches below Metal4), 1241 leaf nets
+   PASS padding: 0 exceptions among 7324 padded cells, one site 0.48 um
+   PASS free tracks: 0 exceptions on 782 lines every 2.10 um (Metal5 pitch 0.42 um), 48388 Metal5 shapes
+ The floorplan and utilization check passes
 (55.7%, outline 1,038.4 x 1,644.3 µm). The scan shift passes on all 12
 chains, and the four-state reset check on 36 of 36 outputs. The port-skew
 script holds each interface to 0.15 ns and fails the core-side registers at
