@@ -326,7 +326,8 @@ The following table gives the three findings in the same form.
        back to 21.0 µm, because it holds only the trunk's hold delay now,
        which gives the top 89,191 µm² of margin.
      - floorplan check and utilization script of the RTL-freeze pass,
-       die-area goals of sign-off
+       die-area goals of sign-off (R35 for the partition; the top's goal is
+       met by its floorplan, R33)
    * - 23
      - The 108 PHY registers are clocked 1.06 to 1.12 ns after the
        partition's ``clk_link`` pin at the slow corner, about 1.0 ns before
@@ -343,8 +344,8 @@ The following table gives the three findings in the same form.
        section 10.1. The port-skew script groups the port registers by the
        interfaces of section 10.3, where the PHY registers of each link
        spread by 0.017 to 0.043 ns.
-     - partition sign-off (clocks) and port skew script of the RTL-freeze
-       pass
+     - partition sign-off (clocks, R35) and port skew script of the
+       RTL-freeze pass (R32)
    * - 24
      - The top's constraints still count the PHY beats from the mean
        ``clk_link`` arrival. With the partitions' views that is the pin, but
@@ -358,4 +359,5 @@ The following table gives the three findings in the same form.
      - The top's constraints time the ``phy_*`` ports against ``clk_link``
        at its pin in both modes, as the partition's do (specification,
        section 2.3).
-     - flat timing script of the RTL-freeze pass
+     - flat timing script of the RTL-freeze pass, which needs the routed
+       top (not yet run)
