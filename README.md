@@ -66,7 +66,7 @@ sequence. Open, each with its cause in the run records and its row in
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
-- flat timing and the four-state reset check, which need the routed top;
+- flat timing across both levels, which needs the routed top;
 - eight of the top's mutants survive; each is argued equivalent, too long to
   reach, or seen only in timing that the specification leaves free (R34);
 - `make signoff` from a clean checkout has not been run on this outline;
