@@ -79,8 +79,9 @@ R31     1be6e0c     scu_link    trunk route   -                       -         
                                 trials
 R32     2d94b3c     scu_link    routed, ECO,  +0.650 / +0.114 / -     0            +0.030 ns    0           0      552,864 µm², 55.7%           ``r32_link_freeze_route.rst``
                                 trunk repair  (sign-off's RC)
-R33     89ce43b     scu         global route  -2.066 / +0.951 /       -233.8 ns    -0.128 ns    0           -      1.26 mm², strip 4,213.6 x    ``r33_top_freeze_route.rst``
-                                              +21.595                                                              570.8 µm
+R33     89ce43b     scu         global route  -2.066 / +0.951 /       -233.8 ns    -0.128 ns    5 gcells;   -      1.26 mm², strip 4,213.6 x    ``r33_top_freeze_route.rst``
+                                              +21.595                                           74 after a                 570.8 µm
+                                                                                                reroute
 R34     7f1dd13     both        bench,        -                       -            -            -           -      11 of 11 runs pass;          ``r34_bench_restart_survivors.rst``
                                 mutants                                                                            scu 86.7% / 80%
 R35     89ce43b     scu_link    sign-off,     +0.114 (signoff)        0            +0.029 ns    0           0      552,864 µm², 55.7%           ``r35_link_freeze_signoff.rst``

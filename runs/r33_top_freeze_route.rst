@@ -98,8 +98,25 @@ x = 1,339 µm beside the ``clk_link`` trunk.
        comment: capacity:22 usage:23 overflow:1
        bbox = (1951.2000, 1893.6000) - (1958.4000, 1900.8000) on Layer -
 
-The route stage starts only from a global route without overflow, so the
-detailed route was not started.
+The route stage starts only from a global route without overflow. The
+stage now routes the whole block again from scratch when the rounds leave
+overflow, and stops if overflow remains. On this placement that reroute,
+after the repairs had added their cells, ended with more overflow than the
+incremental one:
+
+.. code-block:: text
+
+   Metal3          553575        327622           59.18%             1 /  0 /  2
+   Metal4          631961         98598           15.60%             1 /  1 / 10
+   Metal5          601214        300577           50.00%             3 /  0 / 62
+   Total          2243682        883655           39.38%             5 /  1 / 74
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The detailed route was therefore not started. The overflow and the setup
+miss both come from the central logic packed into the centre of the
+570.8 µm strip, and the next attempt is at placement: a lower placement
+density there, or regions for the store-and-forward path and the channel
+walks, judged again at global route.
 
 6. Status
 =========

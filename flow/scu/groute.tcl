@@ -156,7 +156,8 @@ step_done "repair round 2"
 # The incremental reroutes of the rounds keep every route that they do not
 # touch, and on the frozen outline the second one left five gcells one track
 # over capacity (R33). The whole block is then routed again from scratch,
-# which had cleared the same placement, and the stage stops if that fails.
+# and the stage stops if overflow remains. On R33's placement the reroute
+# left 74 tracks of overflow, so the fix there lies in the placement.
 set overflow_reports {}
 foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
   if {[file size $report] > 0} {

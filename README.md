@@ -16,9 +16,9 @@ specification, section 7.1.2). **The partition `scu_link` is signed off on
 it**: its recorded `signoff` run (R35) ends in SIGNOFF PASS with all 29
 checks passed, and its own rule report shows no exception to any of the
 three rules. **The top `scu` is not signed off**: on the frozen outline it is placed and globally routed (R33, the
-picture above), with clk_core 2.07 ns short and five gcells one track over
-capacity after the repair rounds, so its detailed route, ECO and sign-off
-are not done. The RTL is frozen; the one change since freeze fixes a fault
+picture above), with clk_core 2.07 ns short and overflow left after the
+repair rounds (five gcells; 74 tracks after a whole reroute), so its
+detailed route, ECO and sign-off are not done. The RTL is frozen; the one change since freeze fixes a fault
 that a failing bench case found (R34). The figures below
 come from the runs in the last column at the commits that their records
 give; the recorded sign-off figures are in `runs/signoff.csv`. Figures of
@@ -59,10 +59,11 @@ sequence. Open, each with its cause in the run records and its row in
 
 - the top: detailed route, ECO and sign-off on the frozen outline, with
   clk_core 2.07 ns short at global route through the store-and-forward
-  adder, whose cells spread over 1.9 mm of the 570.8 um strip, and five
-  gcells one track over capacity after the repair rounds (R33); a placement
-  region for the adder stopped the placer's rebuffering (RSZ-2008), and the
-  top's ECO has therefore not yet run end to end with the committed stage;
+  adder, whose cells spread over 1.9 mm of the 570.8 um strip, and global
+  route overflow after the repair rounds, which a whole reroute did not
+  clear (R33); a placement region for the adder stopped the placer's
+  rebuffering (RSZ-2008), and the top's ECO has therefore not yet run end
+  to end with the committed stage;
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
