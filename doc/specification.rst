@@ -800,18 +800,18 @@ The 108 PHY registers (the 54 that drive ``phy_tx_*`` and the 54 that capture
 branch of their own from the ``clk_link`` pin: one buffer beside the pin, one
 buffer for each link, and leaves of at most eight registers in order along
 the edge. The builder balances the rest of the domain to its slowest gated
-branch in the north band, about 3.4 ns after the pin at the slow corner. A
-bare branch clocks the PHY registers 0.56 ns after the pin, and the 3 ns of
-skew to the framers and checkers made hold repair pad the framers' CRC paths
-into the transmit registers. Buffers in front of the branch's root therefore
-take the PHY registers to 2.0 ns. With the top's trunk, the clock-to-output
-and the output buffer, a beat then leaves about 3.3 ns after the top's
-``clk_link`` pin, within the 4.7 ns that the 5.0 ns output budget and the
-setup uncertainty leave. The PHY beats are timed at the ``clk_link`` pin
-(section 2.3), as the PHYs see them, and not against the mean arrival of the
-domain. Sign-off lists them as registers clocked
-apart for pin timing. No scan chain starts or ends on a PHY register, since
-the scan ports are timed against the domain's mean arrival.
+branch, 2.7 ns after the pin on average at the slow corner (R35). A bare
+branch clocks the PHY registers 0.56 ns after the pin, and in a trial the
+3 ns of skew to the framers and checkers made hold repair pad the framers'
+CRC paths into the transmit registers. Buffers in front of the branch's root
+therefore take the PHY registers to 2.0 ns. With the top's trunk, the
+clock-to-output and the output buffer, the PHY outputs then meet the 5.0 ns
+output budget with 0.95 ns to spare at the top's global route (R33). The PHY
+beats are timed at the ``clk_link`` pin (section 2.3), as the PHYs see them,
+and not against the mean arrival of the domain. Sign-off lists the PHY
+registers as registers clocked apart for pin timing. No scan chain starts or
+ends on a PHY register, since the scan ports are timed against the domain's
+mean arrival.
 
 Paths between the PHY registers and the rest of the domain are timed with
 their real skew, with no exception. A beat from a receive register reaches
@@ -842,10 +842,11 @@ registers, at the arrival at its ``clk_core`` pin plus their mean insertion
 in the partition. The scan ports are left out, because they carry data only
 in shift mode, whose 40 ns period and 16 ns budgets leave a wide margin.
 
-The tree stage of each level levels the port registers of every interface to
-within 0.12 ns by clock buffers in front of the early ones, and the view
-stage of the partition writes the mean insertion of its port registers
-beside its timing views. The port-skew script reports each interface's
+The partition's tree stage levels the port registers of each interface to
+within 0.12 ns on its estimate by clock buffers in front of the early ones,
+and its view stage writes the mean insertion of its port registers beside
+its timing views. At the top the same levelling needed 3,835 buffers to reach
+0.18 ns (R30), and the top's tree stage does not use it. The port-skew script reports each interface's
 spread and the mean insertion delay of each clock at the partition's pins,
 against which the top's tree is balanced.
 
