@@ -118,6 +118,15 @@ miss both come from the central logic packed into the centre of the
 density there, or regions for the store-and-forward path and the channel
 walks, judged again at global route.
 
+A second trial in a scratch build placed the top with routability-driven
+global placement, as the partition is placed. Its tree stage came to
+-0.013 ns on clk_core (against -0.097 ns), and its first global route ended
+without overflow in 352 s (against 580 s). Its two repair rounds took 540 s
+and 654 s, but again left overflow, and the whole reroute after them ended
+with 306 tracks over, most on Metal2. The placement change is kept, and the
+repairs at global route, which add their buffers in the full centre of the
+strip, are the next thing to change.
+
 6. Status
 =========
 

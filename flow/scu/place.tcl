@@ -26,7 +26,9 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 
 source $::env(COMMON)/scu_link/padding.tcl
 
-global_placement -density 0.65 -timing_driven
+# Routability-driven, as the partition is placed: on the frozen outline the
+# central logic packed the middle of the 570.8 um strip (R33).
+global_placement -density 0.65 -timing_driven -routability_driven
 step_done "global placement"
 
 # -----------------------------------------------------------------------------
