@@ -62,8 +62,9 @@ sequence. Open, each with its cause in the run records and its row in
   adder, whose cells spread over 1.9 mm of the 570.8 um strip, and global
   route overflow after the repair rounds, which a whole reroute did not
   clear (R33); a placement region for the adder stopped the placer's
-  rebuffering (RSZ-2008), and the top's ECO has therefore not yet run end
-  to end with the committed stage;
+  rebuffering (RSZ-2008), and routability-driven placement gave a clean
+  first global route but not after the repair rounds, so the top's ECO has
+  not yet run end to end with the committed stage;
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
