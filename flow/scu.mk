@@ -136,7 +136,8 @@ cts-scu: place-scu
 groute-scu: cts-scu
 	$(STAGE) $(TOP_BUILD)/groute.sha \
 	  "$(TOP_BUILD)/5_cts.odb $(FLOW_DIR)/scu/groute.tcl $(TOP_SUMMARY) \
-	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(FLOW_DIR)/clock_layers.tcl" \
+	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(FLOW_DIR)/clock_layers.tcl \
+	   $(FLOW_DIR)/scu/strip.tcl" \
 	  "$(TOP_BUILD)/6_1_groute.odb" \
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/6_1_groute.log $(FLOW_DIR)/scu/groute.tcl
 
@@ -180,7 +181,7 @@ eco-scu: final-scu
 	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) \
-	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl" \
+	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/scu/strip.tcl" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \

@@ -87,6 +87,11 @@ R34     7f1dd13     both        bench,        -                       -         
 R35     89ce43b     scu_link    sign-off,     +0.114 (signoff)        0            +0.029 ns    0           0      552,864 µm², 55.7%           ``r35_link_freeze_signoff.rst``
                                 recorded,
                                 PASS
+R36     ca9f9e1     scu         global route  -0.048 / +0.524 /       -0.055 ns    +0.031 ns    0           -      1.25 mm², strip 56.0%        ``r36_top_groute_strip.rst``
+                                              +21.585
+R37     ca9f9e1     scu_link    sign-off,     +0.114 (signoff)        0            +0.029 ns    0           0      552,864 µm², 55.7%           ``r37_link_release_bars.rst``
+                                release
+                                bars, PASS
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -26,6 +26,7 @@ source $::env(FLOW)/summary.tcl
 source $::env(COMMON)/extract.tcl
 source $::env(COMMON)/eco_lib.tcl
 source $::env(COMMON)/scu_link/padding.tcl
+source $::env(FLOW)/strip.tcl
 
 # Named after the sourced scripts, since padding.tcl leaves a global name.
 set name    [file tail $eco_out]
@@ -51,7 +52,7 @@ remove_fillers
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental
@@ -59,6 +60,7 @@ set stale_guides [refresh_stale_guides $block]
 
 set signatures_before [net_signatures $block]
 set cells_before [llength [$block getInsts]]
+set cells_below [cells_below_strip $block]
 
 # Slew and capacitance first: with sign-off's parasitics the long wires of
 # the strip load their drivers beyond the limits that the placement estimate
@@ -107,7 +109,9 @@ step_done "hold repair"
 # -----------------------------------------------------------------------------
 
 # No cell is locked, because the legalizer keeps no padding clear beside a
-# locked cell. Nets of every cell that moves are rerouted below.
+# locked cell. Nets of every cell that moves are rerouted below. Cells that
+# the repairs left below the strip are lifted first, as at global route.
+lift_into_strip $block $cells_below
 detailed_placement
 
 set rerouted [destroy_changed_wires $block $signatures_before]

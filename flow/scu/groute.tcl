@@ -9,6 +9,7 @@ read_sdc $::env(FLOW)/constraints/func.sdc
 source $::env(LAYER_RC)
 source $::env(FLOW)/summary.tcl
 source $::env(COMMON)/scu_link/padding.tcl
+source $::env(FLOW)/strip.tcl
 
 set db      [ord::get_db]
 set block   [ord::get_db_block]
@@ -75,12 +76,28 @@ step_done "antenna diodes"
 # Metal2 and Metal3 are held back most, because crowding them slows the
 # detailed router. On the frozen outline the strip is 570.8 um tall, and with
 # 0.65 and 0.5 on those layers the global route still overflowed after 80
-# rerouting iterations (an hour, R33), so the top takes the partition's
-# figures.
+# rerouting iterations (an hour, R33). With the partition's 0.30 on both, the
+# whole reroute after the repairs did not converge in 100 iterations (R36).
+# Every gcell over capacity was short of horizontal tracks, in the columns of
+# the supply stacks at the strip's centre, while Metal4 carried 13% and
+# Metal2 34% of their tracks. Metal3, the lower horizontal layer, is
+# therefore held back by 0.15.
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# The tree builder gives its root nets a non-default rule. In R36 the global
+# router dropped these one at a time after each unsuccessful run of its
+# iterations, so the rule is taken off every clock net, as in the partition.
+set rules_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_removed
+  }
+}
+puts "non-default rules removed: $rules_removed"
 
 # The route stage starts only if this report and those of the repair rounds
 # stay empty.
@@ -124,7 +141,8 @@ step_done "antenna repair"
 # route, then hold in both states of scan enable. The moved nets are routed
 # again at the end.
 proc repair_round {round} {
-  global reports
+  global reports block
+  set known [cells_below_strip $block]
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -139,6 +157,7 @@ proc repair_round {round} {
   set_case_analysis 0 [get_ports scan_en]
 
   global_route -start_incremental
+  lift_into_strip $block $known
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/groute_congestion_repair$round.rpt
@@ -156,8 +175,9 @@ step_done "repair round 2"
 # The incremental reroutes of the rounds keep every route that they do not
 # touch, and on the frozen outline the second one left five gcells one track
 # over capacity (R33). The whole block is then routed again from scratch,
-# and the stage stops if overflow remains. On R33's placement the reroute
-# left 74 tracks of overflow, so the fix there lies in the placement.
+# and the stage stops if overflow remains. The first global route needs 43
+# of its 50 extra iterations on the routability-driven placement, so the
+# reroute, with the repairs' cells added, gets 100.
 set overflow_reports {}
 foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
   if {[file size $report] > 0} {
@@ -167,7 +187,7 @@ foreach report [glob -nocomplain $reports/groute_congestion*.rpt] {
 if {[llength $overflow_reports]} {
   file delete {*}$overflow_reports
   global_route \
-    -congestion_iterations  50 \
+    -congestion_iterations  100 \
     -congestion_report_file $reports/groute_congestion.rpt \
     -verbose
   step_done "global route again"
