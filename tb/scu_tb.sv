@@ -1685,6 +1685,12 @@ module scu_tb;
 
     slow_write_responses(7, 44);
     slow_write_responses(11, 45);
+
+    // Received packet counts. A word dropped for a full region is sent again,
+    // so every word that a far end was given is accepted exactly once.
+    wait_far_idle(ALL_LINKS, 5.0, "received packet counts");
+    for (int l = 0; l < LINKS; l++)
+      check_counter(l, LINK_RX_PACKETS, far_word_count[l], "RX_PACKETS");
   endtask
 
   // Pairs and lone words written back to back while their write responses
