@@ -658,6 +658,15 @@ at the west end by the ring pins. The 128-bit paths are registered at the AXI
 side and at each partition port, so the longest hop runs from the centre to
 the far end of partition 0 or 3, about 2.1 mm on the frozen outline.
 
+Horizontal tracks are the strip's scarce routing resource. At the top's
+global route every gcell over capacity lay in the columns of the supply
+stacks near the centre, while Metal4 carried 13% and Metal2 34% of their
+tracks (R36). The top therefore holds back 0.15 of Metal3 in global
+routing, against 0.30 in the partition, and its clock nets carry no
+non-default rule. Rows exist only in the strip and the south gap, so a cell
+that a repair puts in a channel between partitions is moved up into the
+strip before it is legalized.
+
 7.5 Pins
 --------
 

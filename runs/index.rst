@@ -92,6 +92,10 @@ R36     ca9f9e1     scu         global route  -0.048 / +0.524 /       -0.055 ns 
 R37     ca9f9e1     scu_link    sign-off,     +0.114 (signoff)        0            +0.029 ns    0           0      552,864 µm², 55.7%           ``r37_link_release_bars.rst``
                                 release
                                 bars, PASS
+R38     51481db     scu         routed, ECO   -0.735 / +0.827 /       -17.9 ns     -0.181 ns    0           4      1.26 mm², strip 56.3%        ``r38_top_route_eco_early_views.rst``
+                                round 1;      +21.769
+                                round 2
+                                stopped
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
