@@ -8,69 +8,72 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![The top placed on the frozen outline, partitions in grey](runs/scu_place.png)
+![The top routed on the frozen outline (R38), partitions as abstracts](runs/scu_route.png)
 
 The outline frozen with the RTL is built: partitions of 1,038.4 x 1,644.3 um
 at a pitch of 1,058.4 um, and a die of 4,247.2 x 2,245.3 um (1.89:1,
 specification, section 7.1.2). **The partition `scu_link` is signed off on
 it**: its recorded `signoff` run (R35) ends in SIGNOFF PASS with all 29
-checks passed, and its own rule report shows no exception to any of the
-three rules. **The top `scu` is not signed off**: on the frozen outline it is placed and globally routed (R33, the
-picture above), with clk_core 2.07 ns short and overflow left after the
-repair rounds (five gcells; 74 tracks after a whole reroute), so its
-detailed route, ECO and sign-off are not done. The RTL is frozen; the one change since freeze fixes a fault
-that a failing bench case found (R34). The figures below
-come from the runs in the last column at the commits that their records
-give; the recorded sign-off figures are in `runs/signoff.csv`. Figures of
-the top marked R27 or R28 are of the earlier, 3,340 um wide outline.
+checks passed, a run with the release bars passes all 30 (R37), and its own
+rule report shows no exception to any of the three rules. **The top `scu`
+is not signed off**: on the frozen outline it is routed without router
+markers or antenna violations (R38, the picture above), with clk_core
+0.735 ns short and hold 0.181 ns short after the first ECO round. The
+second ECO round did not finish, so the top has no ECO database and no
+sign-off run on this outline. The RTL is frozen; the one change since freeze
+fixes a fault that a failing bench case found (R34). The figures below come
+from the runs in the last column at the commits that their records give;
+the recorded sign-off figures are in `runs/signoff.csv`. Figures of the top
+marked R27 or R28 are of the earlier, 3,340 um wide outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` +0.650 ns after its ECO (sign-off: worst setup +0.114 ns over both clocks); `scu` -2.066 ns at global route (132 endpoints) | R32, R35, R33 |
-| Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; `scu` PHY transmit outputs +0.951 ns at global route, -0.619 ns in R28 | R35, R33 |
-| Ring clock | 25 MHz | `scu` +21.6 ns at global route | R33 |
-| Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off; `scu` -0.128 ns at global route | R35, R33 |
+| Core clock, slow corner | 140 MHz | `scu_link` +0.650 ns after its ECO (sign-off: worst setup +0.114 ns over both clocks); `scu` -0.048 ns at global route, -1.762 ns routed, -0.735 ns (77 endpoints) after the first ECO round | R32, R35, R36, R38 |
+| Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; `scu` PHY transmit outputs +0.827 ns routed | R35, R38 |
+| Ring clock | 25 MHz | `scu` +21.8 ns routed | R38 |
+| Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off; `scu` -0.086 ns routed, -0.181 ns after the first ECO round | R35, R38 |
 | Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R34 |
 | Acknowledge return | <= 10 link cycles | 8 | R34 |
 | Ring answer | <= 8 ring cycles | 6 | R34 |
-| Utilization | 56% | `scu_link` 55.7% in sign-off; `scu` strip 54.9% after its clock tree | R35, R33 |
+| Utilization | 56% | `scu_link` 55.7% in sign-off; `scu` strip 56.0% routed | R35, R38 |
 | Outline | about 2:1 | 4,247.2 x 2,245.3 um, 1.89:1 | R33 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (met in sign-off); 9,536,324 um2 | R35, R33 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90%, 90%; `scu` 86.7%, 80% | R35, R34 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90%, 95% (90%, 90% in its sign-off); `scu` 86.7%, 80% | R37, R35, R34 |
 | Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.019 to 0.044 ns; `scu` not measured on the frozen outline | own check on R32 |
-| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` not routed on the frozen outline (R27: 1,502, 0, 0) | own check on R32 |
+| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` after its first ECO round 135 trunk nets, 0, 0 | own check on R32, R38 |
 | Scan shift, every chain | passes | `scu_link` 12 of 12 chains | own check on R32 |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | own check, RTL of R34 |
 | Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.077%; `scu` not analysed on the frozen outline (R28: 0.176%) | R35, R28 |
-| DRC, LVS | clean | `scu_link` clean (main and extra rules); `scu` not routed on the frozen outline | R35 |
+| DRC, LVS | clean | `scu_link` clean (main and extra rules); `scu` no router markers after its route, not yet run in sign-off on this outline | R35, R38 |
 | Power, workload | - | `scu_link` 16.52 mW | R35 |
 | Clock slew, typical corner | at most 150 ps | `scu_link` 117 ps | R35 |
 
 Closed: the outline at RTL freeze at both levels; the partition's clock
 plan, with its PHY registers on a branch of their own at 2.0 ns and the
 PHY beats timed at the pin (specification, section 10.1); the partition's
-rule report at zero for each rule; the ECO of both levels renews global
-routes whose guides miss a pin of their net (the cause of the RSZ-0074 stop
-in R27), which let `repair_design` complete on a replay of R27's second
-round and renewed 5 such routes in the partition's second round (R32); the
-bench, with a new case that found and now covers a fault of the descriptor
-sequence. Open, each with its cause in the run records and its row in
+rule report at zero for each rule; the top's global route without overflow
+and within 0.05 ns of timing (R36), after buffers that the repairs had left
+in the south gap were traced and the clock nets' non-default rule was
+dropped; the top's detailed route without markers (R38); the bench, with a
+case that found and now covers a fault of the descriptor sequence (R34) and
+an exact count of received packets that kills one more partition mutant
+(R37). Open, each with its cause in the run records and its row in
 `signoff/pending`:
 
-- the top: detailed route, ECO and sign-off on the frozen outline, with
-  clk_core 2.07 ns short at global route through the store-and-forward
-  adder, whose cells spread over 1.9 mm of the 570.8 um strip, and global
-  route overflow after the repair rounds, which a whole reroute did not
-  clear (R33); a placement region for the adder stopped the placer's
-  rebuffering (RSZ-2008), and routability-driven placement gave a clean
-  first global route but not after the repair rounds, so the top's ECO has
-  not yet run end to end with the committed stage;
+- the top's ECO and sign-off on the frozen outline: the first ECO round's
+  reroute took 1.45 mm of the core clock's trunk onto Metal3 and delayed
+  the partitions' clock pins by up to 0.38 ns, the second round padded 125
+  hold paths into the partitions, and its antenna reroute stalled with 62
+  markers over partition 2's pins (R38); the stage now puts the trunks back
+  after each round, and the top is rebuilt on the routed partition's views
+  throughout, as a clean build does;
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
-- flat timing across both levels, which needs the routed top;
-- eight of the top's mutants survive; each is argued equivalent, too long to
-  reach, or seen only in timing that the specification leaves free (R34);
+- flat timing across both levels, which needs the top's ECO database;
+- eight of the top's mutants and four of the partition's survive; each is
+  argued equivalent, too long to reach, or seen only in timing that the
+  specification leaves free (R34, R37);
 - `make signoff` from a clean checkout has not been run on this outline;
 - the top's DRC runs the kit's main rules only (`extra_rules = false`, as
   the release bars do above 10,000 cells), because two of its extra decks
