@@ -15,10 +15,10 @@ The SCU is handed to chip integration as one hard block, the top level
 one frozen with the RTL (SCU specification, section 7.1.2). The partition
 has been rebuilt on it (R32) and signed off (R35), and its figures below
 come from that database.
-The top has been placed and globally routed on it (R33) but not yet routed in
-detail or signed off, so the top's pin positions, straps, feed points, drop
-and clock figures below are still those of the routed pass on the earlier
-outline (R27, R28) and are marked so. ``make integration-figures`` prints them
+The top has been routed on it without router markers (R38), but its ECO
+has not finished and it is not signed off, so the top's pin positions,
+straps, feed points, drop and clock figures below are still those of the
+routed pass on the earlier outline (R27, R28) and are marked so. ``make integration-figures`` prints them
 again from the databases in ``build/``.
 
 ``make views`` builds the hand-off set from the signed-off databases into
@@ -395,12 +395,13 @@ LVS is clean at both levels, and neither level has an antenna violation.
 8.3 Open items
 --------------
 
-The top is not signed off. On the frozen outline it has been placed and
-globally routed (R33), where ``clk_core`` setup misses by 2.07 ns through the
-store-and-forward adder, whose cells spread over 1.9 mm of the 570.8 µm
-strip, and where the PHY transmit outputs meet their 5.0 ns budget with
-+0.95 ns. Its detailed route, ECO and sign-off are not yet done. The last
-sign-off of the top (R28, earlier outline) ended in SIGNOFF OPEN.
+The top is not signed off. On the frozen outline it has been routed
+without router markers or antenna violations (R38). After the first ECO
+round ``clk_core`` setup missed by 0.735 ns and hold by 0.181 ns at the
+partitions' core-side inputs, and the PHY transmit outputs met their 5.0 ns
+budget with +0.83 ns. The second round did not finish, so the top has no
+ECO database on this outline. The last sign-off of the top (R28, earlier
+outline) ended in SIGNOFF OPEN.
 
 The partition is signed off on the frozen outline (R35, SIGNOFF PASS). Its
 own checks on the same database leave one item open: its core-side port
