@@ -722,7 +722,10 @@ below Metal4 is reached only by the via stack over its access point. Left to
 the signal route, the router used Metal2 and Metal3 anywhere in the gcell of
 a trunk's pin (7.2 µm), well beyond the two pitches of an access patch. The
 signal route and the ECO can still tear a trunk up and route it again, and
-the rule report counts such nets. The top's tree is built without dummy
+the rule report counts such nets. The ECO stage of each level therefore
+routes such trunks again on Metal4 and Metal5, in sessions of their own,
+and the top does so after each of its rounds, because a trunk left on
+Metal3 delays the partitions' clock pins (R38). The top's tree is built without dummy
 loads, since an inverter hung on a register leaf makes that leaf a trunk.
 
 The rule report reads the rules as follows. An access patch is a shape on
