@@ -28,11 +28,17 @@ top = layout.cell(os.environ["DESIGN"])
 # -----------------------------------------------------------------------------
 
 # The LEF views are cleared and the masters' own layouts read in their place.
+# Each cleared cell is marked as a ghost, so that the first library holding
+# it fills it and later copies are skipped: the partition's GDS carries the
+# standard cells again, and adding them doubled their shapes.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in os.environ["STREAM_GDS"].split():
-    layout.read(path)
+    layout.read(path, library_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu
