@@ -96,6 +96,10 @@ R38     51481db     scu         routed, ECO   -0.735 / +0.827 /       -17.9 ns  
                                 round 1;      +21.769
                                 round 2
                                 stopped
+R39     1b6dc26     scu         routed, ECO   -2.630 / +0.803 /       -505.9 ns    -0.042 ns    0           104    1.26 mm², strip 56.1%        ``r39_top_routed_views.rst``
+                                round 1       +21.770
+                                (routed
+                                -1.637)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -17,10 +17,11 @@ it**: its recorded `signoff` run (R35) ends in SIGNOFF PASS with all 29
 checks passed, a run with the release bars passes all 30 (R37), and its own
 rule report shows no exception to any of the three rules. **The top `scu`
 is not signed off**: on the frozen outline it is routed without router
-markers or antenna violations (R38, the picture above), with clk_core
-0.735 ns short and hold 0.181 ns short after the first ECO round. The
-second ECO round did not finish, so the top has no ECO database and no
-sign-off run on this outline. The RTL is frozen; the one change since freeze
+markers (R38, the picture above, and R39 on the routed partition's views),
+but its routed clk_core misses by 1.6 to 1.8 ns and its ECO has not closed
+it: the best first ECO round came to -0.735 ns (R38), and the round of R39
+ended at -2.63 ns with 104 router markers. The top has no sign-off run on
+this outline. The RTL is frozen; the one change since freeze
 fixes a fault that a failing bench case found (R34). The figures below come
 from the runs in the last column at the commits that their records give;
 the recorded sign-off figures are in `runs/signoff.csv`. Figures of the top
@@ -28,7 +29,7 @@ marked R27 or R28 are of the earlier, 3,340 um wide outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` +0.650 ns after its ECO (sign-off: worst setup +0.114 ns over both clocks); `scu` -0.048 ns at global route, -1.762 ns routed, -0.735 ns (77 endpoints) after the first ECO round | R32, R35, R36, R38 |
+| Core clock, slow corner | 140 MHz | `scu_link` +0.650 ns after its ECO (sign-off: worst setup +0.114 ns over both clocks); `scu` +0.081 ns at global route, -1.637 ns routed (R39); -0.735 ns at 77 endpoints after a first ECO round (R38) | R32, R35, R39, R38 |
 | Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; `scu` PHY transmit outputs +0.827 ns routed | R35, R38 |
 | Ring clock | 25 MHz | `scu` +21.8 ns routed | R38 |
 | Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off; `scu` -0.086 ns routed, -0.181 ns after the first ECO round | R35, R38 |
@@ -60,13 +61,14 @@ an exact count of received packets that kills one more partition mutant
 (R37). Open, each with its cause in the run records and its row in
 `signoff/pending`:
 
-- the top's ECO and sign-off on the frozen outline: the first ECO round's
-  reroute took 1.45 mm of the core clock's trunk onto Metal3 and delayed
-  the partitions' clock pins by up to 0.38 ns, the second round padded 125
-  hold paths into the partitions, and its antenna reroute stalled with 62
-  markers over partition 2's pins (R38); the stage now puts the trunks back
-  after each round, and the top is rebuilt on the routed partition's views
-  throughout, as a clean build does;
+- the top's timing after detailed route and its ECO on the frozen
+  outline: clk_core loses about 1.7 ns between global route and the routed,
+  extracted block, through weak cells that the router leaves with long
+  wires (R39); in R38 the first ECO round's reroute took 1.45 mm of the
+  core clock's trunk onto Metal3 and the second round's antenna reroute
+  stalled, and in R39, with the trunks put back after each round, the
+  first round's own buffers were detoured and it ended at -2.63 ns with
+  104 router markers; the top has no sign-off run on this outline;
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
