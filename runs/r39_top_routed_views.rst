@@ -73,6 +73,23 @@ until the next extraction. On the partition, whose nets are short, two
 rounds were enough (R32); in the top's strip, where the router detours
 nets around the centre, they are not.
 
-The stage's further steps (trunk repair, second round, trunk repair) were
-still running when this record was written; their result follows in the
-table of runs.
+The trunk repair that now follows the first round rerouted the trunks on
+Metal4 and Metal5 in a detailed route of their own, which started from the
+round's 104 markers and did not converge:
+
+.. code-block:: text
+
+   Number of violations = 1538, 746, 699, 611, 596, 580, 576, 567
+
+It was stopped after 25 minutes, so the second round, the final trunk
+repair and the sign-off of this database did not run. The trunk pass sets
+no iteration limit, and on a database with markers it should have one.
+
+4. Next
+=======
+
+The top's timing is lost between global route and the routed block, and the
+ECO rounds do not recover it. The next attempt should compare the global
+route's parasitics with the extraction on the worst nets, repair at global
+route against that difference, and let the ECO's new nets be routed and
+extracted before the round's last timing repair.
