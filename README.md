@@ -68,7 +68,8 @@ an exact count of received packets that kills one more partition mutant
   core clock's trunk onto Metal3 and the second round's antenna reroute
   stalled, and in R39, with the trunks put back after each round, the
   first round's own buffers were detoured and it ended at -2.63 ns with
-  104 router markers; the top has no sign-off run on this outline;
+  104 router markers, from which the trunk repair did not converge; the
+  top has no sign-off run on this outline;
 - the top's port-register spread, whose levelling by leaf buffers cost
   3,835 buffers for 0.18 ns (R30), and the partition's core side at
   0.189 ns (R32);
