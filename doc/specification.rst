@@ -667,6 +667,25 @@ non-default rule. Rows exist only in the strip and the south gap, so a cell
 that a repair puts in a channel between partitions is moved up into the
 strip before it is legalized.
 
+Metal5 signals in the strip run between the horizontal supply straps, so
+they carry far more capacitance than the platform's layer values assume.
+Routed and extracted, the top's nets above 50 fF carried 0.204 fF/µm on
+Metal5 at the slow corner against the platform's 0.086, and a global route
+that read +0.081 ns ended at -1.637 ns (R39). The top's global route
+therefore estimates its wires with layer values fitted to sign-off's
+extraction of R39, given in the following table at the typical corner and
+scaled by 1.12 at the slow and 0.88 at the fast corner, with 20 Ω a cut.
+Its repairs keep 0.2 ns of setup in hand.
+
+========  ==================  =====================
+Layer     Platform (fF/µm)    Fitted (fF/µm)
+========  ==================  =====================
+Metal2    0.169               0.169
+Metal3    0.183               0.183
+Metal4    0.166               0.148
+Metal5    0.086               0.182
+========  ==================  =====================
+
 7.5 Pins
 --------
 

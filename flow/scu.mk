@@ -137,7 +137,7 @@ groute-scu: cts-scu
 	$(STAGE) $(TOP_BUILD)/groute.sha \
 	  "$(TOP_BUILD)/5_cts.odb $(FLOW_DIR)/scu/groute.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES) $(FLOW_DIR)/clock_layers.tcl \
-	   $(FLOW_DIR)/scu/strip.tcl" \
+	   $(FLOW_DIR)/scu/strip.tcl $(FLOW_DIR)/scu/layer_rc.tcl" \
 	  "$(TOP_BUILD)/6_1_groute.odb" \
 	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/6_1_groute.log $(FLOW_DIR)/scu/groute.tcl
 

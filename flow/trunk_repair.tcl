@@ -30,6 +30,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set route_options [list -output_drc $reports/${name}_drc.rpt -verbose 1]
 if {$step eq "route"} {
+    # With Metal4 as the lowest layer the router cannot clear the Metal1 to
+    # Metal3 shorts at the trunks' via stacks, and in R39 eight iterations
+    # went from 1,538 to 567 markers in 25 minutes. Three iterations place
+    # the trunks, and the clean-up route below clears the rest on all layers.
+    lappend route_options -droute_end_iter 3
     set routed [route_clock_trunks $block $trunks $route_options]
     set summary [open $reports/${name}_summary.rpt w]
     puts $summary [format "%-22s %10d" "trunk exceptions" $before]

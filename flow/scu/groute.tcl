@@ -7,6 +7,7 @@ read_db $::env(BUILD)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW)/constraints/func.sdc
 source $::env(LAYER_RC)
+source $::env(FLOW)/layer_rc.tcl
 source $::env(FLOW)/summary.tcl
 source $::env(COMMON)/scu_link/padding.tcl
 source $::env(FLOW)/strip.tcl
@@ -137,8 +138,10 @@ step_done "antenna repair"
 # -----------------------------------------------------------------------------
 
 # A round repairs slew, load and fanout with scan_en and test_mode released,
-# as in the earlier stages, then setup with 0.1 ns in hand for the detailed
-# route, then hold in both states of scan enable. The moved nets are routed
+# as in the earlier stages, then setup with 0.2 ns in hand for the detailed
+# route, then hold in both states of scan enable. On the fitted layer values
+# the nets above 50 fF still carried up to a quarter more once extracted
+# (the tenth of them that differed most), hence the setup margin. The moved nets are routed
 # again at the end.
 proc repair_round {round} {
   global reports block
@@ -150,7 +153,7 @@ proc repair_round {round} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 
-  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.2 -skip_last_gasp
   repair_timing -hold -hold_margin 0.03
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 0.03
