@@ -88,9 +88,16 @@ set_case_analysis 0 [get_ports test_mode]
 step_done "electrical repair"
 
 # Nets that the repair creates carry no parasitics until the block is
-# extracted again, so setup is repaired to 0.15 ns, as in the partition's
-# ECO, whose first round lost 0.1 ns of the slack it expected that way.
-# Buffer removal is left out for the same reason as there (RSZ-0074).
+# extracted again. In R39 the first round's new buffers read as met, were
+# detoured by the router, and the round ended 1 ns worse than it began.
+# Setup is therefore repaired first by sizing and pin swaps alone, which keep
+# every net and its extracted parasitics. Buffering then takes what is left.
+# Both aim at 0.15 ns, the margin of the partition's ECO, whose first round
+# lost 0.1 ns of the slack it expected. Buffer removal is left out for the
+# same reason (RSZ-0074).
+if {[catch {repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+  lappend stops "repair_timing -setup, sizing: $message"
+}
 if {[catch {repair_timing -setup -setup_margin 0.15 -skip_buffer_removal} message]} {
   lappend stops "repair_timing -setup: $message"
 }
