@@ -131,10 +131,14 @@ step_done "legalization"
 
 global_route -end_incremental
 
+# R40's first round still fell from 322 to 276 markers in its eighth
+# iteration, all in the clock gates and buffers of the receive channels
+# above partition 2, where every clock net drops from Metal4 to its pins.
+# The route from scratch needed ten iterations, so a round gets twenty.
 set route_options [list \
   -output_drc           $reports/${name}_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter      8 \
+  -droute_end_iter      20 \
   -verbose              1]
 
 set start [clock seconds]
