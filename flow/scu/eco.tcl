@@ -90,15 +90,18 @@ step_done "electrical repair"
 # Nets that the repair creates carry no parasitics until the block is
 # extracted again. In R39 the first round's new buffers read as met, were
 # detoured by the router, and the round ended 1 ns worse than it began.
-# Setup is therefore repaired first by sizing and pin swaps alone, which keep
-# every net and its extracted parasitics. Buffering then takes what is left.
-# Both aim at 0.15 ns, the margin of the partition's ECO, whose first round
-# lost 0.1 ns of the slack it expected. Buffer removal is left out for the
-# same reason (RSZ-0074).
-if {[catch {repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+# Setup is therefore repaired first by sizing alone, which keeps every net
+# and its extracted parasitics. Buffering then takes what is left. Both aim
+# at 0.15 ns, the margin of the partition's ECO, whose first round lost
+# 0.1 ns of the slack it expected. Buffer removal is left out for the same
+# reason (RSZ-0074). Pins are not swapped. In a replay of R40's first round
+# the swaps read one sg13g2_a22oi_1 at 0.94 ns where extraction puts it at
+# 1.66 ns, and the round's worst path came back unchanged at -0.36 ns.
+set setup_options {-setup -setup_margin 0.15 -skip_buffer_removal -skip_pin_swap}
+if {[catch {repair_timing {*}$setup_options -skip_buffering -skip_gate_cloning} message]} {
   lappend stops "repair_timing -setup, sizing: $message"
 }
-if {[catch {repair_timing -setup -setup_margin 0.15 -skip_buffer_removal} message]} {
+if {[catch {repair_timing {*}$setup_options} message]} {
   lappend stops "repair_timing -setup: $message"
 }
 step_done "setup repair"
