@@ -173,9 +173,10 @@ final-scu: route-scu $(TOP_VIEWS)
 # what it changed, puts the clock trunks that it rerouted back on Metal4 and
 # Metal5 (trunk_repair.tcl) and streams the GDS again, with the partitions
 # merged. Its database is the top's signed-off layout. The trunks are put
-# back after each round: in R38 the first round's reroute took 1.45 mm of
-# the core clock's trunk onto Metal3, the partitions' clock pins arrived up
-# to 0.38 ns later, and the second round padded 125 hold paths into them.
+# back once, after the second round. Put back after the first round as
+# well, they left 919 router markers among the receive channels' clock
+# gates, which the clean-up route, running on one thread, had brought only
+# to 234 after 40 minutes (R40).
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: final-scu
@@ -189,11 +190,7 @@ eco-scu: final-scu
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_1 TRUNK_OUT=7_eco_1_trunk \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1_trunk.log $(FLOW_DIR)/trunk_repair.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=clean TRUNK_IN=7_eco_1_trunk TRUNK_OUT=7_eco_1_clean \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1_clean.log $(FLOW_DIR)/trunk_repair.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1_clean ECO_OUT=7_eco_2 ECO_LAST=1 \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco_2 ECO_LAST=1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_2.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_2 TRUNK_OUT=7_eco_3 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \

@@ -49,7 +49,10 @@ if {$step eq "route"} {
 # Clean-up route and the layout
 # -----------------------------------------------------------------------------
 
-detailed_route {*}$route_options
+# After R40's first ECO round this route ran on one thread among the
+# receive channels' clock gates and came from 919 to 234 markers in 40
+# minutes, so it is bounded. Markers that remain are reported.
+detailed_route {*}$route_options -droute_end_iter 16
 set markers [route_markers $reports/${name}_drc.rpt]
 set after [llength [clock_trunk_exceptions $trunks]]
 
