@@ -100,6 +100,10 @@ R39     1b6dc26     scu         routed, ECO   -2.630 / +0.803 /       -505.9 ns 
                                 round 1       +21.770
                                 (routed
                                 -1.637)
+R40     f812dbb     scu         routed, ECO   -0.359 / +0.802 /       -0.99 ns     -0.010 ns    0           276    1.26 mm², strip 56.2%        ``r40_top_fitted_parasitics.rst``
+                                round 1;      - (routed
+                                round 2 cut   -0.355)
+                                off
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
