@@ -104,6 +104,8 @@ R40     f812dbb     scu         routed, ECO   -0.359 / +0.802 /       -0.99 ns  
                                 round 1;      - (routed
                                 round 2 cut   -0.355)
                                 off
+R41     3b88049     both        mutants       -                       -            -            -           -      scu 86.7% / 80%;             ``r41_bench_survivors.rst``
+                                                                                                                   scu_link 90% / 95%
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
