@@ -106,6 +106,13 @@ R40     f812dbb     scu         routed, ECO   -0.359 / +0.802 /       -0.99 ns  
                                 off
 R41     3b88049     both        mutants       -                       -            -            -           -      scu 86.7% / 80%;             ``r41_bench_survivors.rst``
                                                                                                                    scu_link 90% / 95%
+R42     3b88049     both        rebuilt from  -0.355 / +0.802 /       -7.8 ns      -0.003 ns    0           2      1.26 mm², strip 56.2%;       ``r42_clean_signoff.rst``
+                                empty build;  +21.77 (scu                                                          scu_link PASS again
+                                scu_link      routed, sign-off
+                                sign-off      as a diagnostic)
+                                PASS; scu
+                                routed, ECO
+                                unfinished
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
