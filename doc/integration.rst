@@ -13,9 +13,10 @@ The SCU is handed to chip integration as one hard block, the top level
 ``scu``, which holds four hardened link partitions (``scu_link``, instances
 ``u_link0`` to ``u_link3``) in a row along its south edge. The outline is the
 one frozen with the RTL (SCU specification, section 7.1.2). The partition
-has been rebuilt on it (R32) and signed off (R35), and its figures below
-come from that database.
-The top has been routed on it without router markers (R38), but its ECO
+has been rebuilt on it (R32), signed off (R35) and rebuilt and signed off
+again from an empty build folder with the same figures (R42), and its
+figures below come from that database.
+The top has been routed on it (R42), but its ECO
 has not finished and it is not signed off, so the top's pin positions,
 straps, feed points, drop and clock figures below are still those of the
 routed pass on the earlier outline (R27, R28) and are marked so. ``make integration-figures`` prints them
@@ -177,10 +178,11 @@ straps continue the top's grid, and the top's straps run over them.
 
 The drop analysis of the top assumes that the chip's TopMetal2 straps run
 east to west at the pitch and offsets of the TopMetal1 straps, and feeds the
-grid at each crossing with a strap of its own net. The top's sign-off (R28)
-read 1,628 feed points of each net from ``flow/scu/feed_points.toml``, 44
-straps by 37 rows, with ``VDD`` from (26.25, 26.25) µm and ``VSS`` from
-(64.05, 64.05) µm. They are taken as ideal supplies, so the drop of the chip's
+grid at each crossing with a strap of its own net. The power-grid stage
+writes these points, and ``flow/scu/feed_points.toml`` holds its output for
+the frozen outline: 1,680 points of ``VDD`` and 1,624 of ``VSS``, with
+``VDD`` from (26.25, 26.25) µm and the highest row at 2,218.65 µm. On the
+earlier outline the top's sign-off (R28) read 1,628 points of each net. They are taken as ideal supplies, so the drop of the chip's
 grid down to TopMetal2 is outside the budget below.
 
 The specification's 3% static drop per rail is shared between the levels, as
@@ -190,7 +192,8 @@ the following table gives.
 Level         Share   Worst static drop                         Run
 ============  ======  ========================================  ======
 ``scu_link``  2.0%    0.077% (0.93 mV)                          R35
-``scu``       1.0%    0.176% (2.11 mV, ``VDD``)                 R28
+``scu``       1.0%    2.07% (24.8 mV, ``VSS``), routed, over    R42
+                      its share; 0.176% on the earlier outline  R28
 ============  ======  ========================================  ======
 
 4. Free Metal5 tracks
@@ -395,15 +398,16 @@ LVS is clean at both levels, and neither level has an antenna violation.
 8.3 Open items
 --------------
 
-The top is not signed off. On the frozen outline it has been routed
-without router markers or antenna violations (R38). After the first ECO
-round ``clk_core`` setup missed by 0.735 ns and hold by 0.181 ns at the
-partitions' core-side inputs, and the PHY transmit outputs met their 5.0 ns
-budget with +0.83 ns. The second round did not finish, so the top has no
-ECO database on this outline. The last sign-off of the top (R28, earlier
-outline) ended in SIGNOFF OPEN.
+The top is not signed off. On the frozen outline its routed database
+(R42), run through sign-off as a diagnostic, misses ``clk_core`` setup by
+0.355 ns at 55 endpoints and hold by 3 ps at one, has one short to ``VDD``
+on Metal2, 110 antenna nets and a ``VSS`` drop of 2.07% at the antenna
+diodes in the south gap, and its PHY transmit outputs meet their 5.0 ns
+budget with at least +0.80 ns. Its ECO did not finish, so the top has no ECO
+database on this outline. The last sign-off of the top on its own
+configuration (R28, earlier outline) ended in SIGNOFF OPEN.
 
-The partition is signed off on the frozen outline (R35, SIGNOFF PASS). Its
+The partition is signed off on the frozen outline (R35 and R42, SIGNOFF PASS). Its
 own checks on the same database leave one item open: its core-side port
 registers spread by 0.189 ns at the slow corner against 0.15 ns. Its rule
 report shows no exception to any of the three rules, and its PHY registers
