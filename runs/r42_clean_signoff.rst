@@ -90,12 +90,16 @@ The top repeated R40 up to its routed database: global route +0.142 ns,
 to ``VDD`` after the route, so its antenna rounds did not run again. Its
 first ECO round, now without pin swaps, sized 104 cells up, buffered 14
 nets and inserted 36 hold buffers, and its detailed route then started
-from 16,349 markers. It ran on one thread at about ten minutes an
-iteration, because the markers lie in one cluster:
+from 16,349 markers. It ran mostly on one thread, at 5 to 25 minutes an
+iteration, because the markers lie in one cluster. After its eleventh
+iteration, two and a half hours in, 270 markers were left and nine
+iterations remained, so the round was left running when this record was
+written:
 
 .. code-block:: text
 
-   Number of violations = 16349, 4097, 3376, 1974, 1610, 1414, 1245, 1033, ECO_TAIL
+   Number of violations = 16349, 4097, 3376, 1974, 1610, 1414, 1245, 1033, 741,
+                          573, 354, 270
 
 Of the 1,974 markers after the third iteration, 1,512 lay within
 (2,800 to 2,950, 1,800 to 1,900) µm, the receive channels' clock gates

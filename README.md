@@ -20,7 +20,7 @@ as in R35 and R37, and its rule report shows no exception to any of the
 three rules. **The top `scu` is not signed off**: its ECO did not finish
 in R42, because the first round's detailed route starts from about 16,000
 markers in one cluster of the strip above partition 2 and clears them on
-one thread at about ten minutes an iteration. Its routed database, run
+one thread, at 5 to 25 minutes an iteration (270 markers left after eleven iterations). Its routed database, run
 through sign-off as a diagnostic, misses setup by 0.355 ns at 55 clk_core
 endpoints and hold by 3 ps at one, with one LVS short, 110 antenna nets,
 17 slew and 6 capacitance pins over their limits, a static drop of 2.07%
