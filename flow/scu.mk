@@ -182,7 +182,7 @@ eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LA
 eco-scu: final-scu
 	$(STAGE) $(TOP_BUILD)/eco.sha \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
-	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
+	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/scu/legalize.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) \
 	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/scu/strip.tcl" \

@@ -27,6 +27,7 @@ source $::env(COMMON)/extract.tcl
 source $::env(COMMON)/eco_lib.tcl
 source $::env(COMMON)/scu_link/padding.tcl
 source $::env(FLOW)/strip.tcl
+source $::env(FLOW)/legalize.tcl
 
 # Named after the sourced scripts, since padding.tcl leaves a global name.
 set name    [file tail $eco_out]
@@ -59,6 +60,7 @@ global_route -start_incremental
 set stale_guides [refresh_stale_guides $block]
 
 set signatures_before [net_signatures $block]
+set places_before [cell_places $block]
 set cells_before [llength [$block getInsts]]
 set cells_below [cells_below_strip $block]
 
@@ -118,13 +120,16 @@ step_done "hold repair"
 # Legalization
 # -----------------------------------------------------------------------------
 
-# No cell is locked, because the legalizer keeps no padding clear beside a
-# locked cell. Nets of every cell that moves are rerouted below. Cells that
-# the repairs left below the strip are lifted first, as at global route.
+# Only the cells that the round added or resized move (legalize.tcl), so
+# that only their nets are rerouted. Cells that the repairs left below the
+# strip are lifted first, as at global route.
 lift_into_strip $block $cells_below
-detailed_placement
+set cells_free [legalize_changed $block $places_before $padded_masters]
+lassign [moved_cells $block $places_before] cells_moved displacement
 
 set rerouted [destroy_changed_wires $block $signatures_before]
+puts [format "Legalization: %d cells moved by %.1f um in all, %d nets to route again" \
+        $cells_moved $displacement $rerouted]
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 step_done "legalization"
 
@@ -200,6 +205,9 @@ set summary [open $reports/${name}_summary.rpt a]
 puts $summary [format "%-22s %12d" "cells added" $cells_added]
 puts $summary [format "%-22s %12d" "drivers upsized" $upsized]
 puts $summary [format "%-22s %12d" "clock buffers" $clock_buffers]
+puts $summary [format "%-22s %12d" "cells free to move" $cells_free]
+puts $summary [format "%-22s %12d" "cells moved" $cells_moved]
+puts $summary [format "%-22s %12.1f um" "displacement" $displacement]
 puts $summary [format "%-22s %12d" "nets rerouted" $rerouted]
 puts $summary [format "%-22s %12d" "stale routes renewed" $stale_guides]
 puts $summary [format "%-22s %12d s" "detailed route" $route_seconds]

@@ -296,6 +296,113 @@ foreach net {VDD VSS} {
 }
 puts "Offset via stacks: $moved"
 
+# -----------------------------------------------------------------------------
+# Rails without stacks
+# -----------------------------------------------------------------------------
+
+# pdngen builds the stacks before the straps are redrawn over the die, and
+# leaves out those of a rail that its short straps do not reach. In R42 the
+# south gap's last VSS rail, at 18.9 um below the partitions, had one stack
+# over the whole die width, and sign-off's drop analysis read 24.8 mV (2.07%)
+# along all of it, against 0.32 mV on average. Each rail that crosses a
+# full-height strap of its net with no Via1 under the strap gets three
+# columns there, built as above, landing on the nearest middle track of
+# its group that lies at least 3 um from a partition, clear of the
+# partitions' edges.
+set partition_boxes {}
+foreach inst $links {
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set partition_reach [dbu 3.0]
+
+proc near_partition {x y} {
+  global partition_boxes partition_reach column_pitch half_width
+  set x_reach [expr {$column_pitch + $half_width}]
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $x_reach && $x < $x1 + $x_reach && $y > $y0 - $partition_reach && $y < $y1 + $partition_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc rail_landing {x y} {
+  global period track_pitch
+  set base [expr {$period * ($y / $period)}]
+  set best {}
+  foreach group {-1 0 1} {
+    foreach track {2 3} {
+      set candidate [expr {$base + ($group * 5 + $track) * $track_pitch}]
+      if {[near_partition $x $candidate] || [near_memory $x $candidate] ne {}} continue
+      if {$best eq {} || abs($candidate - $y) < abs($best - $y)} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+set via1_master [lindex $column_vias 0]
+set added_stacks 0
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set rails {}
+  set straps {}
+  set via1s [dict create]
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set bottom [expr {[$box getBlockVia] ne "NULL" ? [[$box getBlockVia] getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
+      if {[$bottom getName] eq "Metal1"} {
+        lassign [$box getViaXY] x y
+        dict lappend via1s $y $x
+      }
+    } elseif {[$box getTechLayer] eq [$tech findLayer Metal1]} {
+      lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$box getTechLayer] eq $topmetal1 && [$box getDY] == [$die dy]} {
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach rail $rails {
+    lassign $rail rx0 ry0 rx1 ry1
+    set y [expr {($ry0 + $ry1) / 2}]
+    set xs [expr {[dict exists $via1s $y] ? [dict get $via1s $y] : {}}]
+    foreach strap $straps {
+      lassign $strap sx0 sx1
+      set x [expr {($sx0 + $sx1) / 2}]
+      if {$x - $column_pitch - $half_width < $rx0 || $x + $column_pitch + $half_width > $rx1} continue
+      set covered 0
+      foreach vx $xs {
+        if {$vx >= $sx0 - $column_pitch && $vx <= $sx1 + $column_pitch} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} continue
+      set land [rail_landing $x $y]
+      if {$land eq {}} {
+        error "no landing track for a $net stack at ([microns $x], [microns $y]) um"
+      }
+      foreach column [list -$column_pitch 0 $column_pitch] {
+        set cx [expr {$x + $column}]
+        odb::dbSBox_create $swire $via1_master $cx $y STRIPE
+        odb::dbSBox_create $swire $metal2 [expr {$cx - $half_width}] [expr {min($y, $land) - $pad_reach}] \
+          [expr {$cx + $half_width}] [expr {max($y, $land) + $pad_reach}] STRIPE
+        odb::dbSBox_create $swire $metal3 [expr {$cx - $pad_reach}] [expr {$land - $half_width}] \
+          [expr {$cx + $pad_reach}] [expr {$land + $half_width}] STRIPE
+        odb::dbSBox_create $swire $metal4 [expr {$cx - $half_width}] [expr {$land - $pad_reach}] \
+          [expr {$cx + $half_width}] [expr {$land + $pad_reach}] STRIPE
+        foreach via [lrange $column_vias 1 end] {
+          odb::dbSBox_create $swire $via $cx $land STRIPE
+        }
+      }
+      incr added_stacks
+    }
+  }
+}
+puts "Stacks added to rails without them: $added_stacks"
+
 set free_tracks [reserve_free_tracks $block]
 puts "Free Metal5 tracks: $free_tracks"
 
