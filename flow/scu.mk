@@ -169,14 +169,13 @@ final-scu: route-scu $(TOP_VIEWS)
 # Timing and electrical ECO on the routed top
 # -----------------------------------------------------------------------------
 
-# The ECO repairs on sign-off's parasitics in two rounds (eco.tcl), reroutes
-# what it changed, puts the clock trunks that it rerouted back on Metal4 and
-# Metal5 (trunk_repair.tcl) and streams the GDS again, with the partitions
-# merged. Its database is the top's signed-off layout. The trunks are put
-# back once, after the second round. Put back after the first round as
-# well, they left 919 router markers among the receive channels' clock
-# gates, which the clean-up route, running on one thread, had brought only
-# to 234 after 40 minutes (R40).
+# The ECO repairs on sign-off's parasitics in three rounds (eco.tcl),
+# rerouting what each changed, and streams the GDS again with the
+# partitions merged. Its database is the top's signed-off layout. The clock
+# trunks that the first two rounds rerouted are put back on Metal4 and
+# Metal5 (trunk_repair.tcl) before the third, which then repairs what the
+# diodes and the trunks' new routes cost. In R43 the second round, the last
+# then, ended at -4 ps and three slew pins after its diodes went in.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: final-scu
@@ -190,11 +189,13 @@ eco-scu: final-scu
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco_2 ECO_LAST=1 \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_1 ECO_OUT=7_eco_2 ECO_DIODES=1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_2.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_2 TRUNK_OUT=7_eco_3 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=clean TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=clean TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco_4 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_4.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_4 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'

@@ -3,10 +3,13 @@
 # =============================================================================
 
 # A round reads ECO_IN (a database with its SPEF of each corner) and writes
-# ECO_OUT with the same, and reports under the name ECO_OUT. As in the
-# partition, the stage runs two rounds, since nets that a round creates carry
-# no parasitics until the block is extracted again, and each round is a
-# session of its own, since extraction drops the router's patches.
+# ECO_OUT with the same, and reports under the name ECO_OUT. The stage runs
+# three rounds, since nets that a round creates carry no parasitics until
+# the block is extracted again, and each round is a session of its own,
+# since extraction drops the router's patches. ECO_DIODES = 1 lets a round
+# insert antenna diodes, and ECO_CLOCK_SPLIT = 0 keeps it from buffering
+# clock pins, which would make their leaf nets clock trunks after the
+# trunks have been put back.
 
 source $::env(COMMON)/libraries.tcl
 set eco_in  $::env(BUILD)/$::env(ECO_IN)
@@ -73,7 +76,10 @@ set cells_below [cells_below_strip $block]
 # the slow corner reads about 1.6 times larger (0.39 ns against 245 ps at
 # the partition's worst pin in R25), so pins over 0.22 ns there get a clock
 # buffer of their own before the timing repair (eco_lib.tcl).
-set clock_buffers [split_far_clock_pins $block 0.22]
+set clock_buffers 0
+if {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT) ne "0"} {
+  set clock_buffers [split_far_clock_pins $block 0.22]
+}
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -159,12 +165,12 @@ set markers [route_markers $reports/${name}_drc.rpt]
 # Diodes go in only on a route without markers, since each round reruns
 # every iteration of the router while markers remain.
 
-# Each antenna round reruns the router's first passes over the whole top
-# (23 min for the first ECO round of R26), so diodes go in only in the last
-# round (ECO_LAST = 1), after which nothing else is rerouted.
+# Each antenna pass reruns the router's first passes over the whole top
+# (23 min for the first ECO round of R26), so diodes go in only in the
+# rounds that follow the first (ECO_DIODES = 1).
 set antenna_rounds 0
-set last_round [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) eq "1"}]
-while {$last_round && $markers == 0 && [check_antennas] && $antenna_rounds < 3} {
+set diodes [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) eq "1"}]
+while {$diodes && $markers == 0 && [check_antennas] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   legalize_diodes $block
   detailed_route {*}$route_options
