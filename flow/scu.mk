@@ -173,7 +173,7 @@ final-scu: route-scu $(TOP_VIEWS)
 # rerouting what each changed, and streams the GDS again with the
 # partitions merged. Its database is the top's signed-off layout. The clock
 # trunks that the first two rounds rerouted are put back on Metal4 and
-# Metal5 (trunk_repair.tcl) before the third, which then repairs what the
+# Metal5 (trunk_repair.tcl, trunk_clean.tcl) before the third, which then repairs what the
 # diodes and the trunks' new routes cost. In R43 the second round, the last
 # then, ended at -4 ps and three slew pins after its diodes went in.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
@@ -184,7 +184,7 @@ eco-scu: final-scu
 	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/scu/legalize.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) \
-	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/scu/strip.tcl" \
+	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/scu/strip.tcl" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
@@ -193,8 +193,8 @@ eco-scu: final-scu
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_2.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_2 TRUNK_OUT=7_eco_3 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=clean TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco_4 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_4.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco_4 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_4.log $(FLOW_DIR)/scu/trunk_clean.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_4 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \

@@ -1,0 +1,93 @@
+# =============================================================================
+# trunk_clean.tcl - clean-up route of the top after the trunk put-back
+# =============================================================================
+
+# The trunk pass routes the trunks on Metal4 and Metal5 alone and leaves
+# shorts where their stacks meet other nets. With every net routed, the
+# detailed router keeps its wires and does not reach those markers: in R43
+# the whole-block clean-up of the partition's trunk_repair.tcl stood at 147
+# markers for three iterations. Here the nets that share a marker with a
+# trunk lose their wires first, the trunks keep theirs, and the router
+# routes the freed nets around the trunks.
+
+source $::env(COMMON)/libraries.tcl
+source $::env(COMMON)/clock_layers.tcl
+source $::env(COMMON)/eco_lib.tcl
+source $::env(COMMON)/extract.tcl
+
+set trunk_in  $::env(BUILD)/$::env(TRUNK_IN)
+set trunk_out $::env(BUILD)/$::env(TRUNK_OUT)
+set name      [file tail $trunk_out]
+set reports   $::env(BUILD)/reports
+
+read_db $trunk_in.odb
+source $::env(LAYER_RC)
+set block  [ord::get_db_block]
+set trunks [clock_trunk_nets $block]
+set before [llength [clock_trunk_exceptions $trunks]]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Nets named by the trunk pass's markers
+set report [open $reports/[file tail $trunk_in]_drc.rpt]
+set text [read $report]
+close $report
+set trunk_names [dict create]
+foreach net $trunks {
+  dict set trunk_names [$net getName] 1
+}
+set freed 0
+set kept 0
+foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^net:(.+)$} $source -> net_name]} continue
+    # The report escapes every bracket, and the database keeps the escapes
+    # only in the names that synthesis flattened.
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker names net $net_name, which the database lacks"
+    }
+    set net_name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $trunk_names $net_name]} {
+      incr kept
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+}
+puts "Clean-up: $freed nets beside the trunks freed, $kept trunk marker ends kept"
+
+# The route is bounded, and markers that remain are reported.
+set start [clock seconds]
+detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 16
+set route_seconds [expr {[clock seconds] - $start}]
+set markers [route_markers $reports/${name}_drc.rpt]
+set after [llength [clock_trunk_exceptions $trunks]]
+
+write_db      $trunk_out.odb
+write_def     $trunk_out.def
+write_verilog $trunk_out.v
+
+extract_corners $trunk_out.spef {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW)/constraints/func.sdc
+report_checks -path_delay max -group_path_count 10 -corner slow -format end > $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format end > $reports/${name}_hold.rpt
+
+set summary [open $reports/${name}_summary.rpt w]
+puts $summary [format "%-22s %10d" "trunk exceptions in" $before]
+puts $summary [format "%-22s %10d" "trunk exceptions out" $after]
+puts $summary [format "%-22s %10d" "nets freed" $freed]
+puts $summary [format "%-22s %10d s" "detailed route" $route_seconds]
+puts $summary [format "%-22s %10d" "router markers" $markers]
+foreach {corner kind} {slow max fast min} {
+  set worst [get_property [lindex [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack] 0] slack]
+  puts $summary [format "%-22s %10.3f ns" "worst $kind slack $corner" $worst]
+}
+close $summary
