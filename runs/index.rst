@@ -113,6 +113,12 @@ R42     3b88049     both        rebuilt from  -0.355 / +0.802 /       -7.8 ns   
                                 PASS; scu
                                 routed, ECO
                                 unfinished
+R43     d96cd31     scu         ECO, cells    -0.004 / +0.802 /       -0.004 ns    +0.028 ns    0           147    1.26 mm², strip 56.3%        ``r43_top_eco_locked.rst``
+                                locked; two   +21.77 (round 2)
+                                rounds;
+                                trunk
+                                clean-up
+                                stalled
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
