@@ -63,6 +63,11 @@ foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
 }
 puts "Clean-up: $freed nets beside the trunks freed, $kept trunk marker ends kept"
 
+# The router still rips up trunks among the markers. On R43's database 13
+# trunks came back with shapes below Metal4, so every trunk's guides are
+# lifted to Metal4 and Metal5 first, as for the trunk pass.
+puts "Clean-up: [lift_clock_trunk_guides $block $trunks] trunk guides lifted"
+
 # The route is bounded, and markers that remain are reported.
 set start [clock seconds]
 detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 16
