@@ -47,6 +47,50 @@ proc step_done {name} {
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 write_summary ${name}_before
 
+# A logic gate whose net repair_design leaves over the slew limit gets a
+# buffer beside it that takes all its loads. In R43 and R44 a
+# sg13g2_nand3_1 (_61940_) drove a clock gate's enable 500 um away at
+# 2.61 ns against 2.51 ns through both rounds, and upsize_overloaded sizes
+# buffers and inverters only. Registers' outputs are left alone. Returns
+# the number of buffers added.
+proc buffer_slow_gates {block report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set section [lindex [regexp -inline {max slew\n(.*?)(\nmax |$)} $text] 1]
+  set drivers {}
+  foreach line [split $section \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [find_iterm $block $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [lsearch -exact $drivers $other] < 0} {
+        lappend drivers $other
+      }
+    }
+  }
+  set added 0
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|dly|sdf|df|dll|slgcp|lgcp)} [$master getName]]} continue
+    set loads {}
+    foreach other [[$driver getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [sta_name $other]]
+      }
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_gate_buffer_$added -net_name eco_gate_net_$added
+    puts "slow gate: [$inst getName] ([$master getName]) gets eco_gate_buffer_$added for [llength $loads] loads"
+    incr added
+  }
+  return $added
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -91,6 +135,7 @@ if {[catch {repair_design} message]} {
   lappend stops "repair_design: $message"
 }
 set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
+set gate_buffers [buffer_slow_gates $block $reports/${name}_overloaded.rpt]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 step_done "electrical repair"
@@ -211,6 +256,7 @@ set summary [open $reports/${name}_summary.rpt a]
 puts $summary [format "%-22s %12d" "cells added" $cells_added]
 puts $summary [format "%-22s %12d" "drivers upsized" $upsized]
 puts $summary [format "%-22s %12d" "clock buffers" $clock_buffers]
+puts $summary [format "%-22s %12d" "gate buffers" $gate_buffers]
 puts $summary [format "%-22s %12d" "cells free to move" $cells_free]
 puts $summary [format "%-22s %12d" "cells moved" $cells_moved]
 puts $summary [format "%-22s %12.1f um" "displacement" $displacement]
