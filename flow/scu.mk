@@ -175,7 +175,9 @@ final-scu: route-scu $(TOP_VIEWS)
 # trunks that the first two rounds rerouted are put back on Metal4 and
 # Metal5 (trunk_repair.tcl, trunk_clean.tcl) before the third, which then repairs what the
 # diodes and the trunks' new routes cost. In R43 the second round, the last
-# then, ended at -4 ps and three slew pins after its diodes went in.
+# then, ended at -4 ps and three slew pins after its diodes went in. A
+# fourth round sizes cells only, so that no net ends the ECO unextracted
+# in its repair.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: final-scu
@@ -195,7 +197,9 @@ eco-scu: final-scu
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_3.log $(FLOW_DIR)/trunk_repair.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=7_eco_3 TRUNK_OUT=7_eco_4 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_4.log $(FLOW_DIR)/scu/trunk_clean.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_4 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_4 ECO_OUT=7_eco_5 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_5.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_5 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'

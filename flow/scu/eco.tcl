@@ -6,7 +6,11 @@
 # ECO_OUT with the same, and reports under the name ECO_OUT. The stage runs
 # three rounds, since nets that a round creates carry no parasitics until
 # the block is extracted again, and each round is a session of its own,
-# since extraction drops the router's patches. ECO_DIODES = 1 lets a round
+# since extraction drops the router's patches. ECO_SIZING_ONLY = 1 makes a
+# round size cells and add hold delay only: in R44 the third round's
+# repair_design buffered 21 nets over the fanout limit with sg13g2_buf_1,
+# which its own timing repair read without parasitics, and after the
+# reroute setup stood at -1.47 ns. ECO_DIODES = 1 lets a round
 # insert antenna diodes, and ECO_CLOCK_SPLIT = 0 keeps it from buffering
 # clock pins, which would make their leaf nets clock trunks after the
 # trunks have been put back.
@@ -131,7 +135,8 @@ unset_case_analysis [get_ports test_mode]
 # global route reached one of its seven pins (RSZ-0074). Such a stop is
 # written to the summary, and the round goes on with the next steps.
 set stops {}
-if {[catch {repair_design} message]} {
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY) eq "1"}]
+if {!$sizing_only && [catch {repair_design} message]} {
   lappend stops "repair_design: $message"
 }
 set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
@@ -154,7 +159,7 @@ set setup_options {-setup -setup_margin 0.15 -skip_buffer_removal -skip_pin_swap
 if {[catch {repair_timing {*}$setup_options -skip_buffering -skip_gate_cloning} message]} {
   lappend stops "repair_timing -setup, sizing: $message"
 }
-if {[catch {repair_timing {*}$setup_options} message]} {
+if {!$sizing_only && [catch {repair_timing {*}$setup_options} message]} {
   lappend stops "repair_timing -setup: $message"
 }
 step_done "setup repair"
