@@ -1,0 +1,121 @@
+.. =============================================================================
+.. r44_top_rebuild_eco.rst - top rebuilt with the rail stacks, ECO in three rounds
+.. =============================================================================
+
+=============================================================
+R44: top rebuilt with the rail stacks, ECO in three rounds
+=============================================================
+
+1. Run
+======
+
+The top was rebuilt from its power grid at commit ``d96cd31``, which adds
+stacks to rails that pdngen left without them, and its ECO ran with the
+scripts of commit ``9e47cd6`` (three rounds, the trunk put-back and the
+top's own clean-up route). The partition and its views are R42's.
+
+.. code-block:: text
+
+   make place-scu NUM_CORES=8          power grid and placement
+   make final-scu NUM_CORES=8          tree, global route, route, final
+   make eco-scu NUM_CORES=8            ECO
+   signoff run signoff/scu.toml -j 4
+   make own-checks
+
+The ECO's make stamp holds the digest of commit ``07eb0fc``, whose
+clean-up script did not yet lift the trunks' guides. The script was
+changed before the step that reads it began, so the next ``make`` runs the
+ECO again.
+
+========================  ==========
+Stage                     scu
+========================  ==========
+power grid                23 s
+place                     817 s
+tree                      457 s
+global route              2,002 s
+route                     3,480 s
+final                     212 s
+========================  ==========
+
+2. Power grid
+=============
+
+.. code-block:: text
+
+   Offset via stacks: 4970
+   Stacks added to rails without them: 56
+
+All 56 went to the south gap's last VSS rail at 18.9 µm, which had one
+stack before. Placement, the tree and global route came out as in R42 but
+for the clock trunk in the south gap (clk_link setup +0.645 against
++0.629 ns after the tree). The route left two markers again, and its
+final stage read:
+
+.. code-block:: text
+
+   clk_core       setup WNS   -0.347 ns   TNS     -6.568 ns   failing     55   slow corner
+   clk_core       hold  WNS    0.002 ns   failing      0   fast corner
+   antenna nets                    115
+
+3. ECO
+======
+
+Each round legalized with its unchanged cells locked and routed to zero
+markers:
+
+=======================  ===========  ===========  ===========  ===========  ===========
+Step                     Round 1      Round 2      Trunk        Clean-up     Round 3
+=======================  ===========  ===========  ===========  ===========  ===========
+Cells added / upsized    59 / 13      5 / 1        -            -            24 / 1
+Clock pins buffered      5            2            -            -            0
+Cells free / moved       157 / 62     34 / 17      -            -            35 / 3
+Nets rerouted            353          83           55 trunks    57 freed     65
+Markers, by iteration    3,551, 433,  1,534, 169,  -            1,090, 247,  1,563, 124,
+                         319, 2, 0    109, 2, 0                 194, 12, 8,  91, 0
+                                                                8, 0
+Antenna nets left        121          0 (two       -            -            0
+                                      passes)
+Trunk exceptions out     -            55           0            8            8
+clk_core setup, slow     -0.508 ns    +0.022 ns    -            +0.015 ns    -1.470 ns
+clk_core hold, fast      +0.027 ns    +0.010 ns    -            +0.017 ns    +0.028 ns
+=======================  ===========  ===========  ===========  ===========  ===========
+
+Timing is the flow's own on each step's extraction with sign-off's RC.
+The top's clean-up route freed 57 nets and reached zero markers, where
+the partition's clean-up had stood still in R43, and left 8 trunks with
+shapes below Metal4 after lifting 13 guides.
+
+The third round's ``repair_design`` found 15 nets over the fanout limit
+of 8, which the first two rounds had not reported, and buffered 21 nets
+with ``sg13g2_buf_1``. Its timing repair read those nets without
+parasitics (worst slack +0.027 ns before the repair), and after the
+reroute and extraction setup stood at -1.47 ns over 213 endpoints:
+
+.. code-block:: text
+
+   u_axi_write.pack_select[5]$_DFF_PN0_/Q    0.72    4.66
+   _47716_/Y (sg13g2_inv_8)                  0.18    4.84
+   fanout35051/X (sg13g2_buf_1)  cap 0.20    0.97    5.81
+   fanout35050/X (sg13g2_buf_1)  cap 0.15    1.14    6.95
+   ...
+   u_axi_write.m_axi_wdata[73]$_DFF_P_/D            11.39   slack -1.47
+
+The round's output was kept as ``7_eco_5``, and a fourth round was added
+(commit ``2037a0e``) that sizes cells and adds hold delay only, so that
+every net its repair reads has been extracted. It was run by hand on
+``7_eco_5`` with the command of the new recipe.
+
+The fourth round sized 32 cells up, added 2 hold cells and rerouted 58
+nets (markers 1,107, 179, 175, ..., 0, no antenna net):
+
+.. code-block:: text
+
+   clk_core       setup WNS   -0.223 ns   TNS     -0.274 ns   failing      2   slow corner
+   clk_core       hold  WNS    0.031 ns   failing      0   fast corner
+   g_port[2].u_port.reg_rdata_q[19]$_DFF_P_/Q    0.30    0.33   -0.03 (VIOLATED)   (max capacitance)
+
+Its repair had read +0.074 ns. The worst path now runs through
+``place26794`` (``sg13g2_buf_4``) driving 0.40 pF, a net that the round
+rerouted. Each round thus ends within a few tenths of a nanosecond of
+its target, and what its reroute costs is seen only in the next.
