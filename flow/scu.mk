@@ -175,9 +175,10 @@ final-scu: route-scu $(TOP_VIEWS)
 # trunks that the first two rounds rerouted are put back on Metal4 and
 # Metal5 (trunk_repair.tcl, trunk_clean.tcl) before the third, which then repairs what the
 # diodes and the trunks' new routes cost. In R43 the second round, the last
-# then, ended at -4 ps and three slew pins after its diodes went in. A
-# fourth round sizes cells only, so that no net ends the ECO unextracted
-# in its repair.
+# then, ended at -4 ps and three slew pins after its diodes went in. Two
+# more rounds size cells only, so that no net ends the ECO unextracted in
+# its repair. In R44 the first of them ended at -0.223 ns and the second
+# at -0.029 ns, each from the reroute of what it had sized.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: final-scu
@@ -199,7 +200,9 @@ eco-scu: final-scu
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_4.log $(FLOW_DIR)/scu/trunk_clean.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_4 ECO_OUT=7_eco_5 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_5.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_5 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_5 ECO_OUT=7_eco_6 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_6.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_6 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'
