@@ -119,6 +119,12 @@ R43     d96cd31     scu         ECO, cells    -0.004 / +0.802 /       -0.004 ns 
                                 trunk
                                 clean-up
                                 stalled
+R44     d96cd31,    scu         rebuilt from  -0.223 / +0.816 /       -0.274 ns    +0.031 ns    0           0      1.26 mm², strip 56.4%        ``r44_top_rebuild_eco.rst``
+        2037a0e                 power grid;   +21.76 (signoff)
+                                ECO, four
+                                rounds;
+                                sign-off
+                                FAIL
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -10,22 +10,25 @@ R44: top rebuilt with the rail stacks, ECO in three rounds
 ======
 
 The top was rebuilt from its power grid at commit ``d96cd31``, which adds
-stacks to rails that pdngen left without them, and its ECO ran with the
-scripts of commit ``9e47cd6`` (three rounds, the trunk put-back and the
-top's own clean-up route). The partition and its views are R42's.
+stacks to rails that pdngen left without them. The partition and its
+views are R42's. The ECO was started with ``make eco-scu`` at commit
+``07eb0fc``, and its scripts changed while it ran, each before the step
+that reads it began: the clean-up route lifts the trunks' guides from
+``9e47cd6``, the third round buffers slow gates from ``ec593cc``, and the
+fourth round, added in ``2037a0e``, was run by hand with that commit's
+command once the third had ended.
 
 .. code-block:: text
 
    make place-scu NUM_CORES=8          power grid and placement
    make final-scu NUM_CORES=8          tree, global route, route, final
-   make eco-scu NUM_CORES=8            ECO
+   make eco-scu NUM_CORES=8            ECO rounds 1 to 3, trunk put-back, clean-up
+   openroad ... flow/scu/eco.tcl       round 4 (ECO_SIZING_ONLY=1), then the GDS
    signoff run signoff/scu.toml -j 4
-   make own-checks
+   make own-checks                     the top's part
 
-The ECO's make stamp holds the digest of commit ``07eb0fc``, whose
-clean-up script did not yet lift the trunks' guides. The script was
-changed before the step that reads it began, so the next ``make`` runs the
-ECO again.
+The ECO's make stamp holds the digest of ``07eb0fc``, so the next
+``make`` runs the ECO again.
 
 ========================  ==========
 Stage                     scu
@@ -119,3 +122,69 @@ Its repair had read +0.074 ns. The worst path now runs through
 ``place26794`` (``sg13g2_buf_4``) driving 0.40 pF, a net that the round
 rerouted. Each round thus ends within a few tenths of a nanosecond of
 its target, and what its reroute costs is seen only in the next.
+
+4. Sign-off of the ECO database
+===============================
+
+``signoff run signoff/scu.toml -j 4`` on the fourth round's database
+(``7_eco``), with ``signoff/pending`` as it stood after R42:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+         fail pending/*: nothing fails under the pending row scu:antenna: remove the row
+   OPEN  electrical
+         fail capacitance/func/slow_1p08V_125C: 4 pins over; worst
+         g_port[2].u_port.reg_rdata_q[19]$_DFF_P_/Q 325.7 fF (at most 300), hold33548/X 322.4 fF
+   OPEN  slack
+         fail setup/func/slow_1p08V_125C: -0.22278 ns (at least 0),
+         g_lane[0].u_lane.head_select[5]$_DFFE_PN0P_/Q to u_axi_write.m_axi_wdata[117]$_DFF_P_/D;
+         2 of 23447 endpoints miss, by 0.2739 ns in all
+   FAIL  lvs          fail pending/*: nothing fails under the pending row scu:lvs: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row scu:routing: remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 175.62 ps (at most 150), u_fetch.fetch_data[62]$_DFF_P_/CLK;
+         6 of 11147 pins over
+   FAIL  ir           fail pending/*: nothing fails under the pending row scu:ir: remove the row
+   PASS  drc, power, bench, coverage, gatesim, rtl, equiv, crossings, grid, placement, ...
+
+Antennas, LVS, routing and the static drop now pass, and their pending
+rows, which sign-off reports as failures while nothing fails under them,
+were removed after the run. The drop is 0.11% on VSS and 0.13% on VDD
+(1.29 and 1.53 mV), against 2.07% on VSS in R42. Slew passes; capacitance
+fails at 4 pins, of which the worst is a register's output. Hold passes
+at both corners.
+
+5. Own checks
+=============
+
+.. code-block:: text
+
+   FAIL clock trunks: 9 exceptions in 1800 clock trunk nets of clk_core, clk_link, clk_ring
+   PASS padding: 0 exceptions among 15811 padded cells, one site 0.48 um
+   PASS free tracks: 0 exceptions on 1069 lines every 2.10 um (Metal5 pitch 0.42 um)
+   FAIL axi port registers: 357 registers on clk_core, slow spread 0.266 ns
+   PASS ring port registers: 102 registers on clk_ring, slow spread 0.028 ns
+   FAIL u_link0 .. u_link3 port registers: slow spread 0.226, 0.278, 0.574, 0.563 ns
+   FAIL clk_core setup: WNS -0.223 ns, TNS -0.274 ns over 41501 endpoints at the slow corner (flat, func)
+   PASS clk_core hold: WNS 0.031 ns (flat, func and shift); clk_link setup 0.114 ns, hold 0.029 ns
+   PASS shift mode: every clock met (flat)
+   PASS scan shift: 68 of 68 chains
+   PASS utilization: 56.4% of the strip; outline, keep-out, pins, macros, partitions, tracks
+   PASS reset check: 36 of 36 outputs known; partition checks as in R42
+
+The port-register spread has one cause at the top. The partitions'
+groups hold the receive-lane entries, which sit behind clock gates, and
+east of the centre those arrive up to 0.4 ns after the other registers
+of their group (``g_port[3]`` registers at 4.17 ns against a partition
+side at 3.61 ns in R42's database). The tree balances each partition's
+pin against the mean of all 10,996 top registers, not each interface.
+
+6. A fifth round
+================
+
+A second sizing-only round on the signed-off database (``ECO_IN=7_eco``,
+``ECO_OUT=7_eco_6``) rerouted 17 nets and ended at clk_core setup
+-0.029 ns at one endpoint, hold +0.031 ns, no markers and no antenna net,
+on the flow's extraction. It was not streamed or signed off. The recipe
+now runs it as the last round (commit ``ff7958c``).

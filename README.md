@@ -8,87 +8,87 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![The top routed on the frozen outline, partitions merged (R42)](runs/scu_route.png)
+![The top after its ECO on the frozen outline, partitions merged (R44)](runs/scu_route.png)
 
 The outline frozen with the RTL is built: partitions of 1,038.4 x 1,644.3 um
 at a pitch of 1,058.4 um, and a die of 4,247.2 x 2,245.3 um (1.89:1,
-specification, section 7.1.2). Both levels were rebuilt from an empty build
-folder at commit 3b88049 (R42), and every figure up to the top's routed
-database repeated the runs before it. **The partition `scu_link` is signed
-off**: its sign-off in R42 ends in SIGNOFF PASS with all 30 checks passed,
-as in R35 and R37, and its rule report shows no exception to any of the
-three rules. **The top `scu` is not signed off**: its ECO did not finish
-in R42, because the first round's detailed route starts from about 16,000
-markers in one cluster of the strip above partition 2 and clears them on
-one thread, at 5 to 25 minutes an iteration (270 markers left after eleven iterations). Its routed database, run
-through sign-off as a diagnostic, misses setup by 0.355 ns at 55 clk_core
-endpoints and hold by 3 ps at one, with one LVS short, 110 antenna nets,
-17 slew and 6 capacitance pins over their limits, a static drop of 2.07%
-on VSS against 1.0%, and 30 clock trunk nets below Metal4. The RTL is frozen; the one change since freeze fixes a fault
-that a failing bench case found (R34). The figures below come from the
-runs in the last column at the commits that their records give, those of
-R42 from commit 3b88049; the recorded sign-off figures are in
-`runs/signoff.csv`.
+specification, section 7.1.2). **The partition `scu_link` is signed off**:
+rebuilt from an empty build folder at commit 3b88049 (R42), its sign-off
+ends in SIGNOFF PASS with all 30 checks passed, and its rule report shows
+no exception to any of the three rules. **The top `scu` is not signed
+off**. It was rebuilt at commit d96cd31 with a power-grid fix, and its
+ECO, which now moves only the cells that it changes, ran to the end for
+the first time on the frozen outline (R44, ECO scripts of commits
+9e47cd6 to 2037a0e). Sign-off of that ECO database (SIGNOFF FAIL) leaves
+clk_core setup at -0.223 ns at 2 endpoints, capacitance over its limit
+at 4 pins and clock slew at 6, and the own checks leave 9 clock trunk
+nets below Metal4 and the port-register spread. Antennas, LVS, routing,
+DRC and the static drop (0.11% on VSS, 2.07% before) now pass. The RTL is
+frozen; the one change since freeze fixes a fault that a failing bench
+case found (R34). The figures below come from the runs in the last
+column, at the commits that their records give; the recorded sign-off
+figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.114 ns over both clocks in sign-off; `scu` +0.142 ns at global route, -0.355 ns at 55 endpoints routed (diagnostic sign-off of the routed database) | R42 |
-| Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; `scu` +0.802 ns routed, PHY outputs included | R42 |
-| Ring clock | 25 MHz | `scu` +21.77 ns routed | R42 |
-| Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off; `scu` -0.003 ns at one endpoint routed | R42 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.114 ns over both clocks in sign-off (R42); `scu` -0.223 ns at 2 of 23,447 endpoints in sign-off after its ECO | R44 |
+| Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off (R42); `scu` +0.816 ns after its ECO, PHY outputs included | R44 |
+| Ring clock | 25 MHz | `scu` +21.76 ns after its ECO | R44 |
+| Hold, slow and fast corners | met | `scu_link` +0.029 ns in sign-off (R42); `scu` met in sign-off, +0.031 ns in flat timing | R44 |
 | Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R42 |
 | Acknowledge return | <= 10 link cycles | 8 | R42 |
 | Ring answer | <= 8 ring cycles | 6 | R42 |
-| Utilization | 56% | `scu_link` 55.7% in sign-off; `scu` strip 56.2% routed | R42 |
+| Utilization | 56% | `scu_link` 55.7% in sign-off (R42); `scu` strip 56.4% after its ECO | R44 |
 | Outline | about 2:1 | 4,247.2 x 2,245.3 um, 1.89:1 | R33 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (met in sign-off); 9,536,324 um2 | R42, R33 |
 | Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90%, 95%; `scu` 86.7%, 80% | R42, R41 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns; `scu` routed: AXI 0.262 ns, partitions 0.217 to 0.574 ns, ring 0.023 ns | own check, R42 |
-| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` routed 30 trunk nets, 0, 0 | own check, R42 |
-| Scan shift, every chain | passes | `scu_link` 12 of 12 chains | own check, R42 |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns (R42); `scu` AXI 0.266 ns, partitions 0.226 to 0.574 ns, ring 0.028 ns (R44) | own check |
+| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0 (R42); `scu` trunks 9 of 1,800, padding 0, free tracks 0 (R44) | own check |
+| Scan shift, every chain | passes | `scu_link` 12 of 12 chains (R42); `scu` 68 of 68 chains, partitions included (R44) | own check |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | own check, R42 |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.077%; `scu` routed 2.07% on VSS, at a diode in the south gap | R42 |
-| DRC, LVS | clean | `scu_link` clean (main and extra rules); `scu` routed: DRC clean (main rules), LVS one short to VDD | R42 |
-| Power, workload | - | `scu_link` 16.52 mW; `scu` 110.4 mW, the four partitions included | R42 |
-| Clock slew, typical corner | at most 150 ps | `scu_link` 117 ps; `scu` routed 225 ps at 22 of 11,147 pins | R42 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.077% (R42); `scu` 0.11% on VSS, 0.13% on VDD (R44) | R42, R44 |
+| DRC, LVS | clean | `scu_link` clean, main and extra rules (R42); `scu` clean, main rules (R44) | R42, R44 |
+| Power, workload | - | `scu_link` 16.52 mW (R42); `scu` 110.4 mW, the four partitions included (R44) | R42, R44 |
+| Clock slew, typical corner | at most 150 ps | `scu_link` 117 ps (R42); `scu` 175.6 ps at 6 of 11,147 pins (R44) | R42, R44 |
 
 Closed: the outline at RTL freeze at both levels; the partition's
 sign-off, repeated from an empty build folder (R42); the partition's clock
 plan, with its PHY registers on a branch of their own at 2.0 ns and the
 PHY beats timed at the pin (specification, section 10.1); the partition's
-rule report at zero for each rule; the top's global route without overflow
-on wire values fitted to sign-off's extraction (R40), which agree with
-sign-off to the picosecond on the routed top (R42); the bench, with a case
-that found and now covers a fault of the descriptor sequence (R34) and an
-exact count of received packets that kills one more partition mutant
-(R37). Open, each with its cause in the run records and its row in
-`signoff/pending`:
+rule report at zero for each rule; the top's ECO, which legalizes with
+its unchanged cells locked and routes each round to zero markers, and
+ends with its antennas, LVS, routing and DRC clean (R43, R44); the top's
+static drop, once its south gap's last VSS rail got its via stacks (R44);
+the bench, with a case that found and now covers a fault of the
+descriptor sequence (R34) and an exact count of received packets that
+kills one more partition mutant (R37). Open, each with its cause in the
+run records and its row in `signoff/pending`:
 
-- the top's ECO: its first round reroutes the nets of every cell that the
-  legalization moves, and the detailed route then clears a cluster of
-  markers among the receive channels' clock gates above partition 2 on
-  one thread (R40, R42); until it ends, the top's setup (-0.355 ns), hold
-  (-3 ps), antenna nets (110), slew and capacitance pins, and the route's
-  one short to VDD stand as routed;
-- the top's static drop on VSS, 2.07% against its 1.0% share, at the
-  antenna diodes of the partitions' inputs in the south gap, first
-  analysed in R42, since the top's sign-off configuration had read the
-  feed points of the earlier outline until then;
-- the top's clock trunk rule, 30 trunk nets with shapes below Metal4 in
-  the routed database (R42);
-- port-register spread at the top, 0.217 to 0.574 ns against 0.15 ns,
+- the top's setup, -0.223 ns at 2 endpoints in sign-off: each ECO round
+  ends within a few tenths of a nanosecond of its target, because what
+  its reroute costs is seen only in the next round; a further
+  sizing-only round reached -0.029 ns on the flow's extraction and was
+  not signed off, and the recipe now runs it (R44);
+- the top's capacitance at 4 pins (a register output at 325.7 fF against
+  300 fF) and clock slew at 6 pins (175.6 ps against 150 ps) (R44);
+- the top's clock trunk rule, 9 trunk nets of 1,800 below Metal4, which
+  the clean-up route after the trunk put-back reroutes there (R44);
+- port-register spread at the top, 0.226 to 0.574 ns against 0.15 ns,
   because the top's tree balances each partition's clock pin against the
-  top's mean rather than each interface's port registers, and the
-  partition's core side at 0.189 ns (R42);
-- flat timing across both levels, which on the routed top repeats the
-  top's own setup and hold misses (R42);
+  top's mean, and its gated receive-lane registers east of the centre
+  come up to 0.4 ns late; and the partition's core side at 0.189 ns (R42,
+  R44);
+- flat timing across both levels, which repeats the top's setup miss
+  (R44);
 - eight of the top's mutants and four of the partition's survive; each is
   equivalent at the ports, needs over 1.6 ms of traffic, or changes only
   timing or the order between IDs that the specification leaves free
   (R41); the bench's eleven runs took 48 s against the 40 s that
   `signoff` advises;
-- `make signoff` has not yet ended at the top, so there is no release and
-  no `make views` from signed-off databases;
+- `make signoff` has not yet given SIGNOFF PASS at the top, so there is
+  no release and no `make views` from signed-off databases, and the
+  integration notes still give the top's pins, straps and clocks from
+  the earlier outline;
 - the top's DRC runs the kit's main rules only (`extra_rules = false`, as
   the release bars do above 10,000 cells), because two of its extra decks
   ran single-threaded for over 1 h 45 min (R21); the partition's run checks
