@@ -192,8 +192,8 @@ the following table gives.
 Level         Share   Worst static drop                         Run
 ============  ======  ========================================  ======
 ``scu_link``  2.0%    0.077% (0.93 mV)                          R35
-``scu``       1.0%    2.07% (24.8 mV, ``VSS``), routed, over    R42
-                      its share; 0.176% on the earlier outline  R28
+``scu``       1.0%    0.13% (1.53 mV, ``VDD``) and 0.11%        R44
+                      (``VSS``) after the ECO
 ============  ======  ========================================  ======
 
 4. Free Metal5 tracks
@@ -398,14 +398,15 @@ LVS is clean at both levels, and neither level has an antenna violation.
 8.3 Open items
 --------------
 
-The top is not signed off. On the frozen outline its routed database
-(R42), run through sign-off as a diagnostic, misses ``clk_core`` setup by
-0.355 ns at 55 endpoints and hold by 3 ps at one, has one short to ``VDD``
-on Metal2, 110 antenna nets and a ``VSS`` drop of 2.07% at the antenna
-diodes in the south gap, and its PHY transmit outputs meet their 5.0 ns
-budget with at least +0.80 ns. Its ECO did not finish, so the top has no ECO
-database on this outline. The last sign-off of the top on its own
-configuration (R28, earlier outline) ended in SIGNOFF OPEN.
+The top is not signed off. On the frozen outline its ECO database (R44)
+ends in SIGNOFF FAIL: ``clk_core`` setup misses by 0.223 ns at 2
+endpoints, 4 pins exceed 300 fF (the worst a register output at
+325.7 fF) and 6 clock pins exceed 150 ps of slew at the typical corner
+(175.6 ps). Hold, antennas, LVS, routing, DRC (main rules) and the static
+drop pass, and its PHY transmit outputs meet their 5.0 ns budget with
++0.816 ns. Its rule report leaves 9 clock trunk nets with shapes below
+Metal4, and its port registers spread by 0.226 to 0.574 ns against
+0.15 ns.
 
 The partition is signed off on the frozen outline (R35 and R42, SIGNOFF PASS). Its
 own checks on the same database leave one item open: its core-side port

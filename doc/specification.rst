@@ -743,8 +743,11 @@ a trunk's pin (7.2 µm), well beyond the two pitches of an access patch. The
 signal route and the ECO can still tear a trunk up and route it again, and
 the rule report counts such nets. The ECO stage of each level therefore
 routes such trunks again on Metal4 and Metal5, in sessions of their own,
-and the top does so after each of its rounds, because a trunk left on
-Metal3 delays the partitions' clock pins (R38). The top's tree is built without dummy
+because a trunk left on Metal3 delays the partitions' clock pins (R38).
+The top does so after its second round, and its clean-up route then frees
+the nets that share a marker with a trunk, since the router keeps the
+wires of routed nets (R43). Its last rounds size cells only, so that no
+net that their repair reads lacks extracted parasitics (R44). The top's tree is built without dummy
 loads, since an inverter hung on a register leaf makes that leaf a trunk.
 
 The rule report reads the rules as follows. An access patch is a shape on
@@ -783,7 +786,12 @@ is 9 Metal5 pitches and the free-track period is 5, so the rails fall on five
 phases 0.42 µm apart and the pattern repeats every 18.9 µm. Two or three rails
 in five, according to the offset of the rows, have no room for a straight
 stack. Their stacks are offset by a short Metal2 jog to a clear Metal5 landing,
-and no strap is added below Metal5.
+and no strap is added below Metal5. Every rail has a stack at each strap of
+its net that crosses it. At the top, pdngen builds the stacks before the
+straps are drawn over the partitions, so a rail that its short straps do not
+reach gets its stacks afterwards, landing at least 3 µm from a partition
+(the south gap's last ``VSS`` rail, which had one stack and a drop of 2.07%
+in R42, 0.11% in R44).
 
 The TopMetal1 straps of each partition are its supply pins, and the straps of
 the top continue them on the same grid. The drops of the two levels add, so
