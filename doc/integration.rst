@@ -16,11 +16,11 @@ one frozen with the RTL (SCU specification, section 7.1.2). The partition
 has been rebuilt on it (R32), signed off (R35) and rebuilt and signed off
 again from an empty build folder with the same figures (R42), and its
 figures below come from that database.
-The top has been routed on it (R42), but its ECO
-has not finished and it is not signed off, so the top's pin positions,
-straps, feed points, drop and clock figures below are still those of the
-routed pass on the earlier outline (R27, R28) and are marked so. ``make integration-figures`` prints them
-again from the databases in ``build/``.
+The top has been routed on it and taken through its ECO (R44), but it is
+not signed off. Its feed points and drop below are R44's. Its pin
+positions, straps and clock figures are still those of the routed pass on
+the earlier outline (R27, R28) and are marked so. ``make
+integration-figures`` prints them again from the databases in ``build/``.
 
 ``make views`` builds the hand-off set from the signed-off databases into
 ``build/views/``, one folder for each level, and lists each file with its
