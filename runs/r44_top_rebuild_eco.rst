@@ -186,5 +186,21 @@ pin against the mean of all 10,996 top registers, not each interface.
 A second sizing-only round on the signed-off database (``ECO_IN=7_eco``,
 ``ECO_OUT=7_eco_6``) rerouted 17 nets and ended at clk_core setup
 -0.029 ns at one endpoint, hold +0.031 ns, no markers and no antenna net,
-on the flow's extraction. It was not streamed or signed off. The recipe
-now runs it as the last round (commit ``ff7958c``).
+on the flow's extraction. The recipe now runs it as the last round
+(commit ``ff7958c``). Its database was streamed and run through sign-off
+as a diagnostic (a copy of the configuration with ``[files]`` at
+``7_eco_6``, ``--out`` of its own):
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/slow_1p08V_125C: -0.029406 ns (at least 0),
+                 g_lane[0].u_lane.skip$_DFFE_PN0P_/Q to u_axi_write.m_axi_wdata[96]$_DFF_P_/D;
+                 1 of 23447 endpoints miss
+   OPEN  electrical   capacitance: 4 pins over, worst 325.7 fF (at most 300)
+   OPEN  clocks       slew/typ: 175.63 ps (at most 150), 6 of 11147 pins over
+   FAIL  record       setup_slack_ns: -0.029406, recorded as -0.22278
+   SIGNOFF FAIL scu (not signed off): 27 passed; failed: record; open: slack, clocks, electrical
+
+Every other check passes on it, LVS, routing, antennas, DRC and the
+drop included. ``runs/signoff.csv`` keeps the figures of the sign-off
+in section 4, which ran on the configuration itself.

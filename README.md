@@ -67,8 +67,8 @@ run records and its row in `signoff/pending`:
 - the top's setup, -0.223 ns at 2 endpoints in sign-off: each ECO round
   ends within a few tenths of a nanosecond of its target, because what
   its reroute costs is seen only in the next round; a further
-  sizing-only round reached -0.029 ns on the flow's extraction and was
-  not signed off, and the recipe now runs it (R44);
+  sizing-only round, which the recipe now runs, read -0.029 ns at one
+  endpoint in a diagnostic sign-off of its database (R44);
 - the top's capacitance at 4 pins (a register output at 325.7 fF against
   300 fF) and clock slew at 6 pins (175.6 ps against 150 ps) (R44);
 - the top's clock trunk rule, 9 trunk nets of 1,800 below Metal4, which
