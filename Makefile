@@ -89,10 +89,23 @@ utilization:
 # are taken from these layouts and their sign-off runs.
 layouts: eco-scu_link abstract-scu_link eco-scu
 
-signoff: layouts
+# The partition's sign-off runs beside the top's layout (make -j3 signoff),
+# since only the top's sign-off needs its verdict. SIGNOFF_FLAGS passes options to
+# both runs, --record for a recorded pass. SIGNOFF_CORES pins their threads.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 6
+
+.PHONY: signoff-scu_link signoff-scu
+
+signoff-scu_link: eco-scu_link
+	signoff run signoff/scu_link.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-scu: layouts signoff-scu_link
+	signoff run signoff/scu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff:
 	@status=0; \
-	signoff run signoff/scu_link.toml -j 4 || status=1; \
-	signoff run signoff/scu.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory signoff-scu_link signoff-scu || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
