@@ -138,6 +138,12 @@ R46     ef39654,    both        rebuilt from  +0.123 / +0.114 /       0         
                                 sign-off
                                 fails only on
                                 stale rows
+R48     c2146d5     both        port spread   -                       -            -            -           -      spread 0.189 to 0.314 ns     ``r48_port_spread_trials.rst``
+                                trials:       (partition, post-route
+                                balanced      levelling); level
+                                levels, post- balancing no change
+                                route
+                                levelling
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
