@@ -58,26 +58,38 @@ selftest:
 # Own checks of the routed levels
 # -----------------------------------------------------------------------------
 
+# Each level's check runs whatever the other's verdict; the target fails if
+# either failed.
 rule-report:
-	LEVEL=scu_link openroad -exit -no_init scripts/rule_report.tcl
-	LEVEL=scu openroad -exit -no_init scripts/rule_report.tcl
+	@status=0; \
+	LEVEL=scu_link openroad -exit -no_init scripts/rule_report.tcl || status=1; \
+	LEVEL=scu openroad -exit -no_init scripts/rule_report.tcl || status=1; \
+	exit $$status
 
 scan-shift:
-	LEVEL=scu_link bash scripts/scan_shift.sh
-	LEVEL=scu bash scripts/scan_shift.sh
+	@status=0; \
+	LEVEL=scu_link bash scripts/scan_shift.sh || status=1; \
+	LEVEL=scu bash scripts/scan_shift.sh || status=1; \
+	exit $$status
 
 port-skew:
-	LEVEL=scu_link openroad -exit -no_init scripts/port_skew.tcl
-	LEVEL=scu openroad -exit -no_init scripts/port_skew.tcl
+	@status=0; \
+	LEVEL=scu_link openroad -exit -no_init scripts/port_skew.tcl || status=1; \
+	LEVEL=scu openroad -exit -no_init scripts/port_skew.tcl || status=1; \
+	exit $$status
 
 flat-timing:
-	MODE=func sta -no_init -exit scripts/flat_timing.tcl
-	MODE=shift sta -no_init -exit scripts/flat_timing.tcl
+	@status=0; \
+	MODE=func sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	MODE=shift sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	exit $$status
 
 # Utilization and floorplan targets of the databases handed over
 utilization:
-	LEVEL=scu_link DB=build/scu_link/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	LEVEL=scu DB=build/scu/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	@status=0; \
+	LEVEL=scu_link DB=build/scu_link/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	LEVEL=scu DB=build/scu/7_eco.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Hand-off views and the whole sign-off

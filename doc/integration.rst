@@ -12,15 +12,14 @@ SCU integration notes
 The SCU is handed to chip integration as one hard block, the top level
 ``scu``, which holds four hardened link partitions (``scu_link``, instances
 ``u_link0`` to ``u_link3``) in a row along its south edge. The outline is the
-one frozen with the RTL (SCU specification, section 7.1.2). The partition
-has been rebuilt on it (R32), signed off (R35) and rebuilt and signed off
-again from an empty build folder with the same figures (R42), and its
-figures below come from that database.
-The top has been routed on it and taken through its ECO (R44), but it is
-not signed off. Its feed points and drop below are R44's. Its pin
-positions, straps and clock figures are still those of the routed pass on
-the earlier outline (R27, R28) and are marked so. ``make
-integration-figures`` prints them again from the databases in ``build/``.
+one frozen with the RTL (SCU specification, section 7.1.2). Both levels were
+built from an empty build folder by one ``make signoff`` at commit
+``c2146d5`` (R47), which also ran the sign-off of each level and the
+project's own checks, and every figure below comes from that run's
+databases unless a row names another run. ``make integration-figures``
+prints the outline, pin, supply and clock figures again from the databases
+in ``build/``. Release 1.0 is made from these databases (R49); section 8.3
+lists what stays open.
 
 ``make views`` builds the hand-off set from the signed-off databases into
 ``build/views/``, one folder for each level, and lists each file with its
@@ -43,7 +42,7 @@ SDC, func and shift, resolved           both          port delays tied to a name
                                                       without the sign-off tools
 SDC, func and shift, source             both          the files that sign-off read
 Database                                ``scu``       the routed top after its ECO
-Sign-off report                         both          ``report.json`` of R35 and R28
+Sign-off report                         both          ``report.json`` of each level's sign-off (R47)
 ======================================  ============  ==================================================
 
 The source constraints call the sign-off command's clock helper, so the
@@ -67,15 +66,16 @@ frozen outline.
 ==================================  ==================================  ==========================
 Figure                              Value                               Source
 ==================================  ==================================  ==========================
-Die (w x h)                         4,247.2 x 2,245.32 µm, 9.54 mm²,    R33 floorplan
+Die (w x h)                         4,247.2 x 2,245.32 µm, 9.54 mm²,    R47
                                     1.89:1
-Partition (w x h)                   1,038.4 x 1,644.3 µm                R32
+Partition (w x h)                   1,038.4 x 1,644.3 µm                R47
 Partition pitch                     1,058.4 µm (14 strap pitches)       specification 7.2
-Partition origins in x              16.8 + 1,058.4 p µm, p = 0 to 3     R33 floorplan
+Partition origins in x              16.8 + 1,058.4 p µm, p = 0 to 3     R47
 Channel between partitions          20.0 µm                             specification 7.2
 West and east margins               16.8 µm                             specification 7.1.2
-South gap                           21.0 µm                             R33 floorplan
-Strip above the partitions          4,213.6 x 570.78 µm (151 rows)      R33 floorplan
+South gap                           21.0 µm                             R47
+Strip above the partitions          4,213.6 x 580.02 µm, from the       R47
+                                    partitions' top edge to the die
 ==================================  ==================================  ==========================
 
 The channels between partitions hold no logic. Every pin of the top lies on
@@ -87,34 +87,32 @@ partitions.
 
 The top has 1,089 signal pins: 413 on the north edge and 434 on the south
 edge on Metal4, 104 on the west edge and 138 on the east edge on Metal3. The
-following table gives their order along each edge. Positions are pin centres
-in the R27 database on the earlier outline (3,340 µm wide), measured from
-the die origin along the edge, x on the north and south edges and y on the
-west and east edges. The order holds on the frozen outline, and the
-positions follow from its floorplan script. Within a bus the bits
+following table gives their order along each edge, as pin centres in the
+R47 database, measured from the die origin along the edge: x on the north
+and south edges and y on the west and east edges. Within a bus the bits
 ascend from west to east or from south to north.
 
 =======  ===========================================  =====  =========================  ============
 Edge     Pins, in order                               Count  Position                   Pitch
 =======  ===========================================  =====  =========================  ============
-north    ``m_axi_*`` of the AR, AW, B, R and W        410    x 879.36 to 2,461.44 µm    3.84 µm
+north    ``m_axi_*`` of the AR, AW, B, R and W        410    x 1,135.20 to 3,112.80 µm  4.80 µm
          channels, each channel's signals in name
          order
-north    ``irq``, ``rst_core_n``, ``clk_core``,       3      x 1,666.56 to 1,674.24 µm  3.84 µm
+north    ``irq``, ``rst_core_n``, ``clk_core``,       3      x 2,119.20 to 2,128.80 µm  4.80 µm
          between ``m_axi_rdata[78]`` and ``[79]``
-south    ``phy_*`` in 12 groups, links 0 to 11 from   432    x 218.88 to 3,096.96 µm    0.96 µm
-         west to east. Each group holds its link's
-         ``rx_data``, ``rx_sop``, ``rx_valid``,
-         ``tx_data``, ``tx_sop`` and ``tx_valid``.
-south    ``clk_link``, ``rst_link_n``, between the    2      x 1,665.60, 1,675.20 µm    -
+south    ``phy_*`` in 12 groups, links 0 to 11 from   432    x 288.00 to 3,928.80 µm    0.96 µm
+         west to east. Each group holds its link's       
+         ``rx_data``, ``rx_sop``, ``rx_valid``,          
+         ``tx_data``, ``tx_sop`` and ``tx_valid``.       
+south    ``clk_link``, ``rst_link_n``, between the    2      x 2,119.20, 2,128.80 µm    -
          groups of links 5 and 6
-west     ``ring_in_*`` (ack, addr, data, valid,       51     y 2,118.48 to 2,454.48 µm  6.72 µm
+west     ``ring_in_*`` (ack, addr, data, valid,       51     y 1,675.38 to 1,948.38 µm  5.46 µm
          write)
-west     ``rst_ring_n``, ``clk_ring``                 2      y 2,461.20, 2,467.92 µm    6.72 µm
-west     ``ring_out_*``, as ``ring_in_*``             51     y 2,474.64 to 2,810.64 µm  6.72 µm
-east     ``scan_in[0]`` to ``[67]``                   68     y 2,116.80 to 2,398.20 µm  4.20 µm
-east     ``scan_out[0]`` to ``[67]``                  68     y 2,402.40 to 2,683.80 µm  4.20 µm
-east     ``scan_en``, ``test_mode``                   2      y 2,688.00, 2,692.20 µm    4.20 µm
+west     ``rst_ring_n``, ``clk_ring``                 2      y 1,953.84, 1,959.30 µm    5.46 µm
+west     ``ring_out_*``, as ``ring_in_*``             51     y 1,964.76 to 2,237.76 µm  5.46 µm
+east     ``scan_in[0]`` to ``[67]``                   68     y 1,694.70 to 1,891.68 µm  2.94 µm
+east     ``scan_out[0]`` to ``[67]``                  68     y 1,894.62 to 2,091.60 µm  2.94 µm
+east     ``scan_en``, ``test_mode``                   2      y 2,094.54, 2,097.48 µm    2.94 µm
 =======  ===========================================  =====  =========================  ============
 
 Each PHY group lies under the matching PHY pins of its partition
@@ -125,7 +123,7 @@ Each PHY group lies under the matching PHY pins of its partition
 
 The partition's abstract LEF has 376 signal pins on the north edge and 110 on
 the south edge, all on Metal4 at a pitch of 0.96 µm within a group. The
-following table gives their order in the R32 database, measured in x from
+following table gives their order in the R47 database, measured in x from
 the partition's origin.
 
 =======  ==============================================================  =====  =======================
@@ -158,17 +156,24 @@ The block has one supply and one ground net, ``VDD`` and ``VSS``, at 1.2 V
 nominal. Its TopMetal1 straps run north to south over the whole die, the
 partitions included, and are its supply pins. TopMetal2 is left to the chip,
 and the block has no shape on it. The following table gives the straps of
-the R27 database on the earlier outline, and of the partition's R32 database.
+the R47 databases.
 
 =========================  =========================================  ==========================
 Figure                     ``VDD``                                    ``VSS``
 =========================  =========================================  ==========================
-Straps                     44, x = 26.25 + 75.6 i µm                  44, x = 64.05 + 75.6 i µm
+Straps                     on x = 26.25 + 75.6 i µm; 59 strap         on x = 64.05 + 75.6 i µm;
+                           shapes in all                              57 strap shapes in all
 Width                      3.6 µm                                     3.6 µm
-Pin shapes                 88, one at each end of each strap          88
+Pin shapes                 112                                        112
 Partition straps           14, x = 9.45 + 75.6 i µm from the          14, x = 47.25 + 75.6 i µm
-                           partition's origin (R32)
+                           partition's origin                         
 =========================  =========================================  ==========================
+
+``make integration-figures`` counts every TopMetal1 shape of a net as a
+strap. Beyond the straps on the 75.6 µm grid, it finds three more shapes of
+``VDD`` and one of ``VSS`` off the grid, 14.5 to 61.1 µm from their
+neighbours; their position is not given here, and the chip should read them
+from the delivered GDS or database before it places its own straps.
 
 The partition pitch is a whole number of strap pitches, so the partition's
 straps continue the top's grid, and the top's straps run over them.
@@ -181,8 +186,8 @@ east to west at the pitch and offsets of the TopMetal1 straps, and feeds the
 grid at each crossing with a strap of its own net. The power-grid stage
 writes these points, and ``flow/scu/feed_points.toml`` holds its output for
 the frozen outline: 1,680 points of ``VDD`` and 1,624 of ``VSS``, with
-``VDD`` from (26.25, 26.25) µm and the highest row at 2,218.65 µm. On the
-earlier outline the top's sign-off (R28) read 1,628 points of each net. They are taken as ideal supplies, so the drop of the chip's
+``VDD`` from (26.25, 26.25) µm and the highest row at 2,218.65 µm; R47's
+power-grid stage wrote the same points. They are taken as ideal supplies, so the drop of the chip's
 grid down to TopMetal2 is outside the budget below.
 
 The specification's 3% static drop per rail is shared between the levels, as
@@ -191,9 +196,10 @@ the following table gives.
 ============  ======  ========================================  ======
 Level         Share   Worst static drop                         Run
 ============  ======  ========================================  ======
-``scu_link``  2.0%    0.077% (0.93 mV)                          R35
-``scu``       1.0%    0.13% (1.53 mV, ``VDD``) and 0.11%        R44
-                      (``VSS``) after the ECO
+``scu_link``  2.0%    0.077% (0.93 mV, ``VSS``) and 0.066%      R47
+                      (``VDD``)
+``scu``       1.0%    0.128% (1.53 mV, ``VDD``) and 0.108%      R47
+                      (``VSS``)
 ============  ======  ========================================  ======
 
 4. Free Metal5 tracks
@@ -214,7 +220,7 @@ Line width                  0.20 µm
 Band kept clear             0.62 µm, the line and 0.21 µm on each side
 Neighbouring shapes         keep the spacing that the technology LEF's table
                             gives for their width and parallel run length
-Exceptions                  0 in the partition (R32) and the top (R27)
+Exceptions                  0 in the partition and the top (R47)
 ==========================  ==================================================
 
 5. Clocks
@@ -235,7 +241,7 @@ Pin            Edge      Period    Setup uncertainty   Hold uncertainty
 =============  ========  ========  ==================  =================
 
 The following table gives the insertion delay of the rising edge from each
-clock pin, at each corner, in the R27 database with sign-off's extraction.
+clock pin, at each corner, in the R47 database with sign-off's extraction.
 A partition's registers are reached through its clock pin and the tree paths
 of its timing view. The top has no ``clk_link`` register, and the partitions
 have no ``clk_ring`` register.
@@ -244,20 +250,20 @@ have no ``clk_ring`` register.
 Pin            Corner  Top's registers,  Top's registers,  Partition clock     Partition
                        mean              range             pins                registers
 =============  ======  ================  ================  ==================  ==================
-``clk_core``   slow    2.802 ns          2.399 to 3.326    1.308 to 1.632      2.571 to 3.108
-``clk_core``   typ     1.741 ns          1.487 to 2.082    0.819 to 1.066      1.608 to 1.995
-``clk_core``   fast    1.154 ns          0.979 to 1.414    0.544 to 0.733      1.063 to 1.359
-``clk_link``   slow    -                 -                 0.475 to 0.548      3.478 to 4.671
-``clk_link``   typ     -                 -                 0.291 to 0.343      2.121 to 3.011
-``clk_link``   fast    -                 -                 0.189 to 0.228      1.355 to 2.078
-``clk_ring``   slow    0.575 ns          0.536 to 0.617    -                   -
-``clk_ring``   typ     0.357 ns          0.331 to 0.384    -                   -
-``clk_ring``   fast    0.232 ns          0.213 to 0.250    -                   -
+``clk_core``   slow    3.715 ns          3.260 to 4.393    2.019 to 2.385      3.182 to 3.903
+``clk_core``   typ     2.310 ns          2.038 to 2.782    1.263 to 1.526      1.994 to 2.479
+``clk_core``   fast    1.544 ns          1.361 to 1.896    0.848 to 1.047      1.350 to 1.695
+``clk_link``   slow    -                 -                 0.504 to 0.590      2.415 to 3.395
+``clk_link``   typ     -                 -                 0.310 to 0.374      1.506 to 2.119
+``clk_link``   fast    -                 -                 0.201 to 0.252      1.017 to 1.441
+``clk_ring``   slow    0.581 ns          0.538 to 0.634    -                   -
+``clk_ring``   typ     0.362 ns          0.333 to 0.396    -                   -
+``clk_ring``   fast    0.236 ns          0.215 to 0.258    -                   -
 =============  ======  ================  ================  ==================  ==================
 
-Ranges are in ns, and the table is that of the earlier outline (R27). On
-the frozen outline the partition's own insertion, from its R32 database with
-sign-off's extraction, is as the following table gives. Its 108 PHY
+Ranges are in ns, over the four partitions in the last two columns. The
+partition's own insertion, from its R47 database with sign-off's
+extraction, is as the following table gives. Its 108 PHY
 registers hang on a branch of their own from the ``clk_link`` pin (SCU
 specification, section 10.1), so the PHY beats see only that branch.
 
@@ -343,7 +349,7 @@ The design has full scan in 68 chains, each inside one level and one clock
 domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and chains
 20 + 12p to 31 + 12p run through partition ``u_linkp``. The following table
 gives the chains, with their lengths from the scan-chain reports of the
-placed levels.
+placed levels of R47.
 
 ==================  ============  ============  ===============
 Chains              Level         Clock         Flops per chain
@@ -360,9 +366,11 @@ Chains              Level         Clock         Flops per chain
 The chains hold every register, 11,147 in the top and 5,747 in each
 partition. A load takes 579 shift cycles, 23.2 µs at 25 MHz. In shift mode
 ``scan_en`` and ``test_mode`` are high, the reset synchronizers are bypassed
-and the clock gates are open. Shift timing is met at both levels (top setup
-+4.41 ns and hold +0.031 ns, R28), and a shift simulation through all 68
-chains of both levels' netlists passes (own check on R25 and R27). Only func
+and the clock gates are open. Shift timing is met at both levels in
+sign-off (R47: partition setup +2.120 ns and hold +0.029 ns, top setup
++4.039 ns and hold +0.031 ns, the worst corner each), and a shift
+simulation through all 68 chains of both levels' netlists passes (own
+check, R47). Only func
 and shift mode are timed. Capture with ``test_mode`` high is not a mode of
 its own, and no test patterns are handed over.
 
@@ -373,8 +381,8 @@ its own, and no test patterns are handed over.
 --------------------
 
 The layouts contain filler cells but no metal or active fill.
-Neither level's sign-off checked density (R26, R28), so fill and the kit's
-density rules are left to the chip.
+Neither level's sign-off checked density (R47, and the release runs
+R49), so fill and the kit's density rules are left to the chip.
 
 8.2 Rule checks
 ---------------
@@ -389,30 +397,38 @@ after 1 h 45 min on this die (R21).
 ============  ======================  =====  ============  ======
 Level         Rule sets               Rules  Markers       Run
 ============  ======================  =====  ============  ======
-``scu_link``  main and extra          862    0             R35
-``scu``       main                    590    0             R28
+``scu_link``  main and extra          862    0             R47
+``scu``       main                    590    0             R47
 ============  ======================  =====  ============  ======
+
+The release runs (R49) check the kit's main rules only at both levels, as
+the release bars do above 10,000 cells.
 
 LVS is clean at both levels, and neither level has an antenna violation.
 
 8.3 Open items
 --------------
 
-The top is not signed off. On the frozen outline its ECO database (R44)
-ends in SIGNOFF FAIL: ``clk_core`` setup misses by 0.223 ns at 2
-endpoints, 4 pins exceed 300 fF (the worst a register output at
-325.7 fF) and 6 clock pins exceed 150 ps of slew at the typical corner
-(175.6 ps). Hold, antennas, LVS, routing, DRC (main rules) and the static
-drop pass, and its PHY transmit outputs meet their 5.0 ns budget with
-+0.816 ns. Its rule report leaves 9 clock trunk nets with shapes below
-Metal4, and its port registers spread by 0.226 to 0.574 ns against
-0.15 ns.
+Both levels end in SIGNOFF PASS in the sign-off of ``make signoff``
+(R47): ``scu_link`` with setup +0.114 ns and hold +0.029 ns, ``scu``
+with ``clk_core`` setup +0.123 ns and hold +0.031 ns, its PHY
+transmit outputs within their 5.0 ns budget. The block is nevertheless not
+signed off as a whole, because two of the project's own checks stay open
+(SCU specification, sections 8 and 10), after three recorded attempts at
+the trunk rule and at the partition's port registers and two at the top's
+port registers:
 
-The partition is signed off on the frozen outline (R35 and R42, SIGNOFF PASS). Its
-own checks on the same database leave one item open: its core-side port
-registers spread by 0.189 ns at the slow corner against 0.15 ns. Its rule
-report shows no exception to any of the three rules, and its PHY registers
-spread by at most 0.044 ns on each link.
+- the clock trunk rule at the top: 18 clock trunk nets have shapes on
+  Metal2 or Metal3 beyond an access patch, put there by the detailed
+  router's repair in the clean-up route and the later ECO rounds. The
+  partition has none. The wires are legal and extracted in every figure
+  above; the rule is one of the product's yield rules.
+- port-register spread against 0.15 ns at the slow corner: the
+  partition's core-side port registers 0.189 ns, and at the top the AXI
+  port registers 0.267 ns and the registers facing each partition
+  0.227 to 0.568 ns. The timing of every port is met in sign-off with these
+  spreads; the spread narrows the margin that the chip's own clock skew can
+  take.
 
 In the top's GDS, 100 cells of the partition's hierarchy (standard cells,
 memory cells and vias) hold every shape twice, because the top's stream reads
@@ -420,5 +436,5 @@ the partition's GDS after the libraries that already hold those cells. The
 geometry is the same as the partition's GDS, and ``make views`` checks it.
 The GDS is handed over as sign-off read it.
 
-The outline of the next pass (section 1) replaces every position and size of
-sections 2 and 3 and the clock figures of section 5.1.
+The partition's PHY registers spread by at most 0.035 ns on each link, and
+its rule report shows no exception to any of the three rules.

@@ -755,6 +755,10 @@ own when its net is a trunk. A register whose net carries more than
 0.28 pF takes its drive 2 size, and a hold delay cell in that state gets a
 buffer beside it. The top's tree is built without dummy
 loads, since an inverter hung on a register leaf makes that leaf a trunk.
+The partition ends with no trunk exception. The top ends with 18 trunk
+nets of 1,802 outside the rule (R47): the detailed router's repair in the
+clean-up route and in the later rounds puts short Metal2 and Metal3 wires
+on them beyond an access patch. That miss stays open.
 
 The rule report reads the rules as follows. An access patch is a shape on
 Metal1 to Metal3 that lies within two routing pitches of its own layer around
@@ -891,7 +895,11 @@ The partition's tree stage levels the port registers of each interface to
 within 0.12 ns on its estimate by clock buffers in front of the early ones,
 and its view stage writes the mean insertion of its port registers beside
 its timing views. At the top the same levelling needed 3,835 buffers to reach
-0.18 ns (R30), and the top's tree stage does not use it. The port-skew script reports each interface's
+0.18 ns (R30), and the top's tree stage does not use it. Neither the tree builder's level balancing nor a levelling on extracted
+parasitics closes the spread (R48), so the 0.15 ns is missed at both
+levels: by the partition's core side at 0.189 ns, and at the top by the AXI
+interface at 0.267 ns and the partitions' interfaces at 0.227 to 0.568 ns
+(R47). The port-skew script reports each interface's
 spread and the mean insertion delay of each clock at the partition's pins,
 against which the top's tree is balanced.
 

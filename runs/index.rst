@@ -136,14 +136,21 @@ R46     ef39654,    both        rebuilt from  +0.123 / +0.114 /       0         
                                 closing       sign-off)
                                 rounds; scu
                                 sign-off
-                                fails only on
-                                stale rows
-R48     c2146d5     both        port spread   -                       -            -            -           -      spread 0.189 to 0.314 ns     ``r48_port_spread_trials.rst``
-                                trials:       (partition, post-route
-                                balanced      levelling); level
-                                levels, post- balancing no change
-                                route
+                                fails only
+                                on stale
+                                rows
+R47     c2146d5     both        make signoff  +0.123 / +0.114 /       0            +0.031 ns    0           0      1.26 mm², strip 56.4%;       ``r47_make_signoff.rst``
+                                from an       +21.763 (flat,                                                       SIGNOFF PASS both; trunks
+                                empty build   sign-off)                                                            18, port spread open
+                                folder
+R48     c2146d5     both        port spread   not timed               -            -            -           -      partition spread 0.189 to    ``r48_port_spread_trials.rst``
+                                trials:                                                                            0.314 ns after post-route
+                                level                                                                              levelling; level balancing
+                                balancing,                                                                         no change
+                                post-route
                                 levelling
+R49     c2146d5     both        release runs  as R47                  0            +0.031 ns    0           0      SIGNOFF PASS both,           ``r49_release.rst``
+                                                                                                                   release 1.0
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
