@@ -98,9 +98,9 @@ SG13G2 PDK under `PDK_ROOT`. `make model` also needs `rumur` (Debian package
 | `make model` | the Murphi models of the link protocol |
 | `make eco-scu_link`, `make eco-scu` | the flow of each level to a routed database and GDS, with its ECO on sign-off's parasitics |
 | `make layouts` | both levels to their ECO databases and GDS, with the partition's timing views |
-| `make views` | the hand-off views from the signed-off databases: GDS, LEF, Liberty for each corner, netlists, parasitics, resolved and source constraints, the top's database, with a manifest |
+| `make views` | after `make signoff`, the hand-off views from the signed-off databases (25 files in `build/views/`, about 4 minutes, R49): GDS, LEF, Liberty for each corner, netlists, parasitics, resolved and source constraints, the top's database, with a manifest |
 | `make integration-figures` | the outline, pin, supply and clock figures of the integration notes, from the databases |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
+| `make -j3 signoff NUM_CORES=8` | every level from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's layout; `SIGNOFF_FLAGS=--record` records the figures), and the own checks; about 5 hours on 15 cores (R47) |
 | `make own-checks` | rule report, scan shift, port-register skew, flat timing, utilization and the four-state reset check |
 | `signoff run signoff/NAME.toml` | the sign-off of level NAME |
 
