@@ -74,8 +74,9 @@ Partition origins in x              16.8 + 1,058.4 p µm, p = 0 to 3     R47
 Channel between partitions          20.0 µm                             specification 7.2
 West and east margins               16.8 µm                             specification 7.1.2
 South gap                           21.0 µm                             R47
-Strip above the partitions          4,213.6 x 580.02 µm, from the       R47
-                                    partitions' top edge to the die
+Strip above the partitions          4,213.6 x 570.78 µm (151 rows);     R47
+                                    580.02 µm from the partitions' top
+                                    edge to the die edge
 ==================================  ==================================  ==========================
 
 The channels between partitions hold no logic. Every pin of the top lies on

@@ -45,7 +45,8 @@ Line rate per link direction    20 M words/s (160 MB/s)
 Standard cells                  about 81,000 (17,000 in each partition and
                                 13,000 in the top)
 SRAM macros                     17 (4 in each partition, 1 in the top)
-Die                             about 3,340 x 1,670 µm
+Die                             4,247.2 x 2,245.3 µm as built (R47);
+                                planned about 3,340 x 1,670 µm
 ==============================  ==============================================
 
 2. Clocks and modes
