@@ -31,6 +31,10 @@ top_env = DESIGN=scu FLOW=$(FLOW_DIR)/scu BUILD=$(TOP_BUILD) COMMON=$(FLOW_DIR) 
           CELL_LEFS="$(call link_lefs,$(1))" SLOW_LIBS="$(call link_slow_libs,$(1))" \
           FAST_LIBS="$(call link_fast_libs,$(1))"
 
+# PORT_LEVEL=yes levels the top's port registers in the tree stage
+# (flow/scu/cts.tcl, runs/r50_port_level.rst); the default leaves it out.
+PORT_LEVEL ?= no
+
 # The partition's views are built first unless LINK_DEPS is no, which lets the
 # top's stages run on views already in place.
 LINK_DEPS ?= yes
@@ -124,10 +128,10 @@ place-scu: pdn-scu
 
 cts-scu: place-scu
 	$(STAGE) $(TOP_BUILD)/cts.sha \
-	  "$(TOP_BUILD)/4_place.odb $(FLOW_DIR)/scu/cts.tcl $(TOP_SUMMARY) \
+	  "$(TOP_BUILD)/4_place.odb $(FLOW_DIR)/scu/cts.tcl $(FLOW_DIR)/scu/port_level.tcl $(FLOW_DIR)/clock_balance.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu_link/padding.tcl $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(LINK_FILES)" \
 	  "$(TOP_BUILD)/5_cts.odb" \
-	  env $(call top_env,$(LINK_PNR_VIEWS)) $(TOP_RUN) -log $(TOP_BUILD)/5_cts.log $(FLOW_DIR)/scu/cts.tcl
+	  env $(call top_env,$(LINK_PNR_VIEWS)) PORT_LEVEL=$(PORT_LEVEL) $(TOP_RUN) -log $(TOP_BUILD)/5_cts.log $(FLOW_DIR)/scu/cts.tcl
 
 # -----------------------------------------------------------------------------
 # Routing

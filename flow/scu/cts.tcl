@@ -320,6 +320,26 @@ detailed_placement
 step_done "partition balance"
 
 # -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# With PORT_LEVEL set to yes, each interface's port registers are brought
+# within 0.06 ns of the interface's reference at the slow corner on placement
+# estimates, after the partitions' clock pins are brought together
+# (port_level.tcl). The specification's bound is 0.15 ns (section 10). This
+# third attempt at the bound narrowed the routed spread from 0.575 to 0.324
+# ns at worst but did not close it, and it has not been through a sign-off
+# run, so the default flow leaves it out (runs/r50_port_level.rst).
+if {$::env(PORT_LEVEL) eq "yes"} {
+  source $::env(FLOW)/port_level.tcl
+  port_level::equalise
+  port_level::level [port_level::top_groups] 0.06 600 80 3
+  step_done "port levelling"
+} elseif {$::env(PORT_LEVEL) ne "no"} {
+  error "PORT_LEVEL is '$::env(PORT_LEVEL)', neither yes nor no"
+}
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 
