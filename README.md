@@ -38,7 +38,7 @@ come from commit c2146d5.
 | Outline | about 2:1 | 4,247.2 x 2,245.3 um, 1.89:1 | R47 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2; 9,536,323 um2, both met in sign-off | R47 |
 | Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90% and 95%; `scu` 86.7% and 80% | R47 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns; `scu` AXI 0.267 ns, partitions 0.227 to 0.568 ns, ring 0.028 ns: **open** | own check, R47; attempts R30, R48 |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns; `scu` AXI 0.267 ns, partitions 0.227 to 0.568 ns, ring 0.028 ns: **open** | own check, R47; attempts R30, R48, R50 |
 | Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` trunks 18 of 1,802, padding 0, free tracks 0: **open** | own check, R47 |
 | Scan shift, every chain | passes | 12 of 12 chains in the partition; 68 of 68 at the top, partitions included | own check, R47 |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | own check, R47 |
@@ -65,12 +65,20 @@ each with its cause in the run records and its row in `signoff/pending`:
   the trunks put back after the ECO's first rounds with a clean-up route
   (R43), and that clean-up with the trunks' guides lifted to Metal4 and
   Metal5 (R44, best figure 9);
-- port-register spread at both levels. At the top the leaf levelling of
-  R30 (0.18 ns at 3,835 buffers) and the tree builder's level balancing
-  (R48, no change) failed; at the partition the tree stage's levelling
-  (0.189 ns), the level balancing and levelling on extracted parasitics
-  (R48, 0.314 ns) failed, since one buffer stage at the slow corner is
-  about 0.3 ns against lags of 0.09 to 0.2 ns;
+- port-register spread at both levels, after three attempts at each. At
+  the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
+  builder's level balancing (R48, no change) and the choice of each clock
+  gate's, leaf's and register's tap in the tree stage (R50, commit
+  676689e) failed. On the same placement and routed to the final stage,
+  before the ECO, R50 gives 0.194 to 0.324 ns where R47's flow gives
+  0.227 to 0.575 ns; the ECO's clock-slew repair then puts single port
+  registers that the tree builder left on upper tree nets behind buffers
+  of their own, and after the ECO chain R50 gives 0.194 to 0.504 ns. It has
+  not been through sign-off, so the default flow leaves it out and `make signoff PORT_LEVEL=yes` switches it on. At the
+  partition the tree stage's levelling (0.189 ns), the level balancing and
+  levelling on extracted parasitics (R48, 0.314 ns) failed, since one
+  buffer stage at the slow corner is about 0.3 ns against lags of 0.09 to
+  0.2 ns;
 - eight of the top's mutants and four of the partition's survive; each is
   equivalent at the ports, needs over 1.6 ms of traffic, or changes only
   timing or the order between IDs that the specification leaves free
