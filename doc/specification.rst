@@ -900,7 +900,7 @@ its timing views. At the top the same levelling needed 3,835 buffers to reach
 parasitics closes the spread (R48), nor a choice of tap for each clock
 gate, leaf and register in the top's tree stage, which the flow runs only
 with ``PORT_LEVEL=yes`` and which reached 0.194 to 0.324 ns routed before
-the ECO and 0.194 to 0.504 ns after its chain (R50), so the 0.15 ns is missed at both levels: by the partition's core side at 0.189 ns, and at the top by the AXI
+the ECO and 0.199 to 0.504 ns on its closed database (R50), so the 0.15 ns is missed at both levels: by the partition's core side at 0.189 ns, and at the top by the AXI
 interface at 0.267 ns and the partitions' interfaces at 0.227 to 0.568 ns
 (R47). The port-skew script reports each interface's
 spread and the mean insertion delay of each clock at the partition's pins,

@@ -154,8 +154,9 @@ R49     c2146d5     both        release runs  as R47                  0         
 R50     676689e     scu         port          -0.387 / +0.819 /       -8.116 ns    -0.010 ns    0           0      1.26 mm², strip 56.3%;       ``r50_port_level.rst``
                                 levelling,    +21.779 (final,                                                      port spread 0.194 to 0.324
                                 final and     before ECO);                                                         ns (R47's flow 0.227 to
-                                ECO chain     +0.112 / +0.819                                                      0.575 ns); 0.194 to 0.504
-                                              after chain                                                          ns after the ECO chain
+                                ECO, sign-    +0.153 / +0.114 in                                                   0.575 ns); 0.199 to 0.504
+                                off           sign-off, all                                                        ns closed; sign-off fails
+                                              but record                                                           the record only
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

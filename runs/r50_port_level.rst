@@ -208,21 +208,60 @@ estimate, and the estimate did not show the slew that the ECO repairs.
 Without the single registers above 4.0 ns the groups would lie at 0.285 and
 0.296 ns.
 
-The closing stage (``make eco-scu``) was started on the chain's database
-and had not ended when this record was written; sign-off did not run on
-the levelled database.
+7. Closing stage and sign-off on the levelled database
+======================================================
 
-7. Outcome
+The closing stage (``make eco-scu``, 1,532 s) then wrote ``7_eco.odb``.
+``signoff run`` ran on it (``-j 6``, without ``--record``), after the
+partition's own run on its rebuilt database, which gave ``SIGNOFF PASS
+scu_link: 29 passed`` with setup +0.114 ns and hold +0.029 ns, R47's
+figures:
+
+.. code-block:: text
+
+   FAIL  record       25 of 26 items passed, 0 s
+           fail excepted_endpoints: 546, recorded as 540 (within 0.02)
+   SIGNOFF FAIL scu (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+Every check but the comparison with the recorded figures of R47 passed:
+setup +0.153 ns (R47: +0.123 ns), hold +0.031 ns, DRC, LVS, IR drop and
+die area as R47. The record fails because the levelled tree changes the
+design's figures, here the endpoints under timing exceptions (546 against
+540); only a recorded run of the whole flow with the levelling switched on
+can give a new record. The own checks on the same database:
+
+.. code-block:: text
+
+   FAIL axi port registers: 357 registers on clk_core, slow spread 0.238 ns
+   FAIL u_link0 port registers: 626 registers on clk_core, slow spread 0.199 ns
+   FAIL u_link1 port registers: 626 registers on clk_core, slow spread 0.291 ns
+   FAIL u_link2 port registers: 626 registers on clk_core, slow spread 0.468 ns
+   FAIL u_link3 port registers: 626 registers on clk_core, slow spread 0.504 ns
+   PASS ring port registers: 102 registers on clk_ring, slow spread 0.021 ns
+   FAIL clock trunks: 20 exceptions in 1791 clock trunk nets of clk_core, clk_link, clk_ring
+   PASS padding: 0 exceptions among 15811 padded cells, one site 0.48 um
+   PASS free tracks: 0 exceptions on 1069 lines every 2.10 um (Metal5 pitch 0.42 um), 123909 Metal5 shapes
+   PASS clk_core setup: WNS 0.153 ns, TNS 0.000 ns over 41501 endpoints at the slow corner
+   PASS clk_core hold: WNS 0.027 ns, TNS 0.000 ns over 41587 endpoints at the fast corner
+
+(flat timing in functional mode; shift mode, the scan shift and the reset
+check were not run on this database). Against R47's signed-off database the
+worst port group narrows from 0.568 to 0.504 ns and AXI from 0.267 to
+0.238 ns, u_link1 widens from 0.271 to 0.291 ns, and the trunk rule has 20
+exceptions against 18.
+
+8. Outcome
 ==========
 
 Three different attempts at the top's spread have now failed: leaf
 levelling (R30, 0.18 ns at 3,835 buffers), the tree builder's level
 balancing (R48, no change) and tap choice (R50, 0.194 to 0.324 ns routed
-before the ECO and 0.194 to 0.504 ns after its chain).
+before the ECO and 0.199 to 0.504 ns on the closed database).
 The spread stays a listed miss. The signed-off database remains R47's, at
-0.227 to 0.568 ns; R50's figures are the best routed ones, on a database
-that has not been through sign-off, so the default flow leaves the
-levelling out and ``PORT_LEVEL=yes`` switches it on. What the attempt did
+0.227 to 0.568 ns. R50's closed database narrows the worst group to 0.504
+ns and passes every sign-off check but the record, yet it adds two trunk
+exceptions and has no recorded run of its own, so the default flow leaves
+the levelling out and ``PORT_LEVEL=yes`` switches it on. What the attempt did
 not reach: taps for registers under full upper nets (a new leaf buffer with
 nothing to swap), the single port registers that the tree builder leaves on
 upper nets (section 6), and a finer step at the partitions' clock pins than

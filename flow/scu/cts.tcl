@@ -328,9 +328,9 @@ step_done "partition balance"
 # estimates, after the partitions' clock pins are brought together
 # (port_level.tcl). The specification's bound is 0.15 ns (section 10). This
 # third attempt at the bound narrowed the routed spread from 0.575 to 0.324
-# ns at worst before the ECO (0.504 ns after its chain) but did not close it,
-# and it has not been through a sign-off run, so the default flow leaves it
-# out (runs/r50_port_level.rst).
+# ns at worst before the ECO (0.504 ns after its closing stage) but did not
+# close it, and no recorded sign-off run has been made with it, so the
+# default flow leaves it out (runs/r50_port_level.rst).
 if {$::env(PORT_LEVEL) eq "yes"} {
   source $::env(FLOW)/port_level.tcl
   port_level::equalise

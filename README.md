@@ -73,8 +73,11 @@ each with its cause in the run records and its row in `signoff/pending`:
   before the ECO, R50 gives 0.194 to 0.324 ns where R47's flow gives
   0.227 to 0.575 ns; the ECO's clock-slew repair then puts single port
   registers that the tree builder left on upper tree nets behind buffers
-  of their own, and after the ECO chain R50 gives 0.194 to 0.504 ns. It has
-  not been through sign-off, so the default flow leaves it out and `make signoff PORT_LEVEL=yes` switches it on. At the
+  of their own, and R50's closed database gives 0.199 to 0.504 ns (R47:
+  0.227 to 0.568 ns) with 20 trunk exceptions (R47: 18). `signoff run`
+  passes every check on it but the comparison with R47's recorded
+  figures, and no recorded run has been made with it, so the default flow
+  leaves it out and `make signoff PORT_LEVEL=yes` switches it on. At the
   partition the tree stage's levelling (0.189 ns), the level balancing and
   levelling on extracted parasitics (R48, 0.314 ns) failed, since one
   buffer stage at the slow corner is about 0.3 ns against lags of 0.09 to
