@@ -186,7 +186,8 @@ eco-chain-scu: final-scu
 	   $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/scu/legalize.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu_link/padding.tcl \
 	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) \
-	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/scu/strip.tcl" \
+	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/wire_type.tcl \
+	   $(FLOW_DIR)/scu/strip.tcl" \
 	  "$(TOP_BUILD)/7_eco_7.odb $(TOP_BUILD)/7_eco_7_slow.spef $(TOP_BUILD)/7_eco_7_fast.spef" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=6_final ECO_OUT=7_eco_1 \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_1.log $(FLOW_DIR)/scu/eco.tcl && \
@@ -208,9 +209,11 @@ eco-chain-scu: final-scu
 # slew bound get repeaters (close.tcl). Their repair reads the new leaf nets
 # unextracted: in R46 the second closing round gave twelve registers leaves
 # of their own and ended at hold -0.015 ns on one of them. A last
-# sizing-only round, on extracted parasitics, settles that. The GDS is
-# then streamed again with the partitions merged. Its database is the top's
-# signed-off layout.
+# sizing-only round, on extracted parasitics, settles that. The trunks that
+# the rounds took below Metal4 (18 in R47) are then routed again on Metal4
+# and Metal5, and the nets at their markers are rerouted with every trunk's
+# wiring fixed (R51). The GDS is then streamed again with the partitions
+# merged. Its database is the top's signed-off layout.
 eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: eco-chain-scu
@@ -218,7 +221,8 @@ eco-scu: eco-chain-scu
 	  "$(TOP_BUILD)/7_eco_7.odb $(TOP_BUILD)/7_eco_7_slow.spef $(TOP_BUILD)/7_eco_7_fast.spef \
 	   $(FLOW_DIR)/scu/close.tcl $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/scu/legalize.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
-	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) $(FLOW_DIR)/scu/strip.tcl" \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) $(FLOW_DIR)/scu/strip.tcl \
+	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/wire_type.tcl" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_7 ECO_OUT=7_eco_8 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
@@ -227,7 +231,11 @@ eco-scu: eco-chain-scu
 	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_8 ECO_OUT=7_eco_9 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
 	           ECO_EXTRA=$(FLOW_DIR)/scu/close.tcl \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_9.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_9 ECO_OUT=7_eco ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_9 ECO_OUT=7_eco_10 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_10.log $(FLOW_DIR)/scu/eco.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_10 TRUNK_OUT=7_eco_11 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_11.log $(FLOW_DIR)/trunk_repair.tcl && \
+	         env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=7_eco_11 TRUNK_OUT=7_eco TRUNK_FIXED=1 \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/trunk_clean.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'

@@ -14,6 +14,7 @@ source $::env(COMMON)/libraries.tcl
 source $::env(COMMON)/clock_layers.tcl
 source $::env(COMMON)/eco_lib.tcl
 source $::env(COMMON)/extract.tcl
+source $::env(COMMON)/wire_type.tcl
 
 set trunk_in  $::env(BUILD)/$::env(TRUNK_IN)
 set trunk_out $::env(BUILD)/$::env(TRUNK_OUT)
@@ -27,10 +28,22 @@ set trunks [clock_trunk_nets $block]
 set before [llength [clock_trunk_exceptions $trunks]]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Nets named by the trunk pass's markers
-set report [open $reports/[file tail $trunk_in]_drc.rpt]
-set text [read $report]
-close $report
+# Nets named by the trunk pass's markers. A pass that found no trunk to
+# route writes no marker report, and its summary says so.
+set marker_file $reports/[file tail $trunk_in]_drc.rpt
+set text ""
+if {[file exists $marker_file]} {
+  set report [open $marker_file]
+  set text [read $report]
+  close $report
+} else {
+  set report [open $reports/[file tail $trunk_in]_summary.rpt]
+  set pass [read $report]
+  close $report
+  if {![regexp -line {^trunk nets rerouted\s+0$} $pass]} {
+    error "trunk pass $trunk_in routed trunks but left no marker report"
+  }
+}
 set trunk_names [dict create]
 foreach net $trunks {
   dict set trunk_names [$net getName] 1
@@ -68,10 +81,26 @@ puts "Clean-up: $freed nets beside the trunks freed, $kept trunk marker ends kep
 # lifted to Metal4 and Metal5 first, as for the trunk pass.
 puts "Clean-up: [lift_clock_trunk_guides $block $trunks] trunk guides lifted"
 
+# The router still took 10 trunks below Metal4 in R47's clean-up, and the
+# later rounds more. With TRUNK_FIXED, as in the top's last step, the trunks'
+# wiring is fixed for the route, so that only the freed nets move, and marked
+# routed again after it.
+set keep_trunks [expr {[info exists ::env(TRUNK_FIXED)] && $::env(TRUNK_FIXED)}]
+if {$keep_trunks} {
+  foreach net $trunks {
+    set_wire_type $net FIXED
+  }
+}
+
 # The route is bounded, and markers that remain are reported.
 set start [clock seconds]
 detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 16
 set route_seconds [expr {[clock seconds] - $start}]
+if {$keep_trunks} {
+  foreach net $trunks {
+    set_wire_type $net ROUTED
+  }
+}
 set markers [route_markers $reports/${name}_drc.rpt]
 set after [llength [clock_trunk_exceptions $trunks]]
 
