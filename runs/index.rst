@@ -157,6 +157,11 @@ R50     676689e     scu         port          -0.387 / +0.819 /       -8.116 ns 
                                 ECO, sign-    +0.153 / +0.114 in                                                   0.575 ns); 0.199 to 0.504
                                 off           sign-off, all                                                        ns closed; sign-off fails
                                               but record                                                           the record only
+R51     008a0f4     scu         trunk step    +0.152 (flow, on its    0            +0.030 ns    -           0      as R50; trunk rule 0 of      ``r51_trunk_fixed.rst``
+                                with fixed    extraction)                                                          1,791 (R50: 20), padding 0,
+                                trunks on                                                                          free tracks 0
+                                R50's closed
+                                database
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
