@@ -43,7 +43,7 @@ TOP_VIEWS       = abstract-scu_link
 TOP_PNR_VIEWS   = abstract-scu_link
 endif
 
-.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu eco-chain-scu eco-scu \
+.PHONY: synth-scu floorplan-scu pdn-scu place-scu cts-scu groute-scu route-scu final-scu eco-chain-scu close-scu eco-scu \
         abstract-scu_link
 
 # -----------------------------------------------------------------------------
@@ -209,22 +209,14 @@ eco-chain-scu: final-scu
 # slew bound get repeaters (close.tcl). Their repair reads the new leaf nets
 # unextracted: in R46 the second closing round gave twelve registers leaves
 # of their own and ended at hold -0.015 ns on one of them. A last
-# sizing-only round, on extracted parasitics, settles that. The trunks that
-# the rounds took below Metal4 (18 in R47) are then routed again on Metal4
-# and Metal5, and the nets at their markers are rerouted with every trunk's
-# wiring fixed (R51). The GDS is then streamed again with the partitions
-# merged. Its database is the top's signed-off layout.
-eco_stream = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
-
-eco-scu: eco-chain-scu
+# sizing-only round, on extracted parasitics, settles that.
+close-scu: eco-chain-scu
 	$(STAGE) $(TOP_BUILD)/close.sha \
 	  "$(TOP_BUILD)/7_eco_7.odb $(TOP_BUILD)/7_eco_7_slow.spef $(TOP_BUILD)/7_eco_7_fast.spef \
 	   $(FLOW_DIR)/scu/close.tcl $(FLOW_DIR)/scu/eco.tcl $(FLOW_DIR)/scu/legalize.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(TOP_SUMMARY) \
-	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py $(FLOW_DIR)/scu_link/padding.tcl \
-	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) $(FLOW_DIR)/scu/strip.tcl \
-	   $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl $(FLOW_DIR)/wire_type.tcl" \
-	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
-	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
+	   $(FLOW_DIR)/scu_link/padding.tcl \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(FLOW_DIR)/libraries.tcl $(call link_files,$(LINK_VIEWS)) $(FLOW_DIR)/scu/strip.tcl" \
+	  "$(TOP_BUILD)/7_eco_10.odb $(TOP_BUILD)/7_eco_10_slow.spef $(TOP_BUILD)/7_eco_10_fast.spef" \
 	  sh -c 'env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_7 ECO_OUT=7_eco_8 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
 	           ECO_EXTRA=$(FLOW_DIR)/scu/close.tcl \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_8.log $(FLOW_DIR)/scu/eco.tcl && \
@@ -232,10 +224,30 @@ eco-scu: eco-chain-scu
 	           ECO_EXTRA=$(FLOW_DIR)/scu/close.tcl \
 	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_9.log $(FLOW_DIR)/scu/eco.tcl && \
 	         env $(call top_env,$(LINK_VIEWS)) ECO_IN=7_eco_9 ECO_OUT=7_eco_10 ECO_DIODES=1 ECO_CLOCK_SPLIT=0 ECO_SIZING_ONLY=1 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_10.log $(FLOW_DIR)/scu/eco.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=7_eco_10 TRUNK_OUT=7_eco_11 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_11.log $(FLOW_DIR)/trunk_repair.tcl && \
-	         env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=7_eco_11 TRUNK_OUT=7_eco TRUNK_FIXED=1 \
-	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco.log $(FLOW_DIR)/scu/trunk_clean.tcl && \
+	           $(ROUTE_RUN) -log $(TOP_BUILD)/7_eco_10.log $(FLOW_DIR)/scu/eco.tcl'
+
+# The trunks that the rounds took below Metal4 (18 in R47) are routed again
+# on Metal4 and Metal5, and the nets at their markers are rerouted with the
+# other trunks' wiring fixed (R51, R53). A trunk that the clean-up moves can
+# leave Metal4 again, so a second pass and clean-up follow, which find
+# nothing to do when the first left no exception. The GDS is then streamed
+# with the partitions merged. Its database is the top's signed-off layout.
+trunk_pass  = env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=$(1) TRUNK_OUT=$(2) \
+                $(ROUTE_RUN) -log $(TOP_BUILD)/$(2).log $(FLOW_DIR)/trunk_repair.tcl
+trunk_clean = env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_FIXED=1 \
+                $(ROUTE_RUN) -log $(TOP_BUILD)/$(2).log $(FLOW_DIR)/scu/trunk_clean.tcl
+eco_stream  = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
+
+eco-scu: close-scu
+	$(STAGE) $(TOP_BUILD)/trunks.sha \
+	  "$(TOP_BUILD)/7_eco_10.odb $(FLOW_DIR)/trunk_repair.tcl $(FLOW_DIR)/scu/trunk_clean.tcl $(FLOW_DIR)/clock_layers.tcl \
+	   $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/libraries.tcl \
+	   $(FLOW_DIR)/scu/constraints/func.sdc $(call link_files,$(LINK_VIEWS)) $(LINK_GDS) \
+	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py" \
+	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
+	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
+	  sh -c '$(call trunk_pass,7_eco_10,7_eco_11) && $(call trunk_clean,7_eco_11,7_eco_12) && \
+	         $(call trunk_pass,7_eco_12,7_eco_13) && $(call trunk_clean,7_eco_13,7_eco) && \
 	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'
+

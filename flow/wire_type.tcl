@@ -4,24 +4,25 @@
 
 # The detailed router neither rips up nor reroutes a net whose wiring is
 # FIXED, and a fixed net in the block turns its rip-up-all passes into
-# incremental ones. The wire is encoded again path by path with the new type,
-# and its shapes (net_metal_boxes, clock_layers.tcl) must come out as they
-# went in.
+# incremental ones. The wire is encoded again path by path with the new type.
+# Its raw encoding must come out as it went in but for the type bits of each
+# path's opcode.
 proc set_wire_type {net type} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return
   }
-  set before [lsort [net_metal_boxes $net]]
+  set raw_before [wire_raw $wire]
   set decoder [odb::dbWireDecoder]
   set encoder [odb::dbWireEncoder]
   $decoder begin $wire
   set ops {}
-  set last {0 0}
+  set path_ids {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set id [$decoder getJunctionId]
     switch -- $op \
       $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE - $odb::dbWireDecoder_JUNCTION {
+        lappend path_ids $id
         set item [list $op $id [$decoder getLayer]]
         if {$op != $odb::dbWireDecoder_PATH} {
           lappend item [$decoder getJunctionValue]
@@ -35,13 +36,10 @@ proc set_wire_type {net type} {
         lappend ops $item
       } \
       $odb::dbWireDecoder_POINT {
-        set last [$decoder getPoint]
-        lappend ops [list $op $id {*}$last]
+        lappend ops [list $op $id {*}[$decoder getPoint]]
       } \
       $odb::dbWireDecoder_POINT_EXT {
-        set point [$decoder getPoint_ext]
-        set last [lrange $point 0 1]
-        lappend ops [list $op $id {*}$point]
+        lappend ops [list $op $id {*}[$decoder getPoint_ext]]
       } \
       $odb::dbWireDecoder_VIA {
         lappend ops [list $op $id [$decoder getVia]]
@@ -50,11 +48,13 @@ proc set_wire_type {net type} {
         lappend ops [list $op $id [$decoder getTechVia]]
       } \
       $odb::dbWireDecoder_RECT {
-        # The decoder gives a patch only as its shape, offset from the last point
-        set shape [$wire getShape $id]
-        lassign $last x y
-        lappend ops [list $op $id [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-                                  [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+        # The decoder's getRect has no Tcl form: a patch's four offsets from
+        # its point are the data of its opcode and the three that follow.
+        set offsets {}
+        for {set index $id} {$index < $id + 4} {incr index} {
+          lappend offsets [$wire getData $index]
+        }
+        lappend ops [list $op $id {*}$offsets]
       } \
       $odb::dbWireDecoder_ITERM {
         lappend ops [list $op $id [$decoder getITerm]]
@@ -75,38 +75,19 @@ proc set_wire_type {net type} {
     switch -- $op \
       $odb::dbWireDecoder_PATH {
         lassign $rest layer - rule
-        if {$rule eq ""} {
-          $encoder newPath $layer $type
-        } else {
-          $encoder newPath $layer $type $rule
-        }
+        $encoder newPath $layer $type {*}$rule
       } \
       $odb::dbWireDecoder_JUNCTION {
         lassign $rest layer junction rule
-        set junction [dict get $position $junction]
-        if {$rule eq ""} {
-          $encoder newPath $junction $type
-        } else {
-          $encoder newPath $junction $type $rule
-        }
+        $encoder newPath [dict get $position $junction] $type {*}$rule
       } \
       $odb::dbWireDecoder_SHORT {
         lassign $rest layer junction rule
-        set junction [dict get $position $junction]
-        if {$rule eq ""} {
-          $encoder newPathShort $junction $layer $type
-        } else {
-          $encoder newPathShort $junction $layer $type $rule
-        }
+        $encoder newPathShort [dict get $position $junction] $layer $type {*}$rule
       } \
       $odb::dbWireDecoder_VWIRE {
         lassign $rest layer junction rule
-        set junction [dict get $position $junction]
-        if {$rule eq ""} {
-          $encoder newPathVirtualWire $junction $layer $type
-        } else {
-          $encoder newPathVirtualWire $junction $layer $type $rule
-        }
+        $encoder newPathVirtualWire [dict get $position $junction] $layer $type {*}$rule
       } \
       $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
         dict set position $id [$encoder addPoint {*}$rest]
@@ -128,7 +109,27 @@ proc set_wire_type {net type} {
       }
   }
   $encoder end
-  if {[lsort [net_metal_boxes $net]] ne $before} {
-    error "set_wire_type: [$net getName] changed its shapes when encoded again"
+
+  set raw_after [wire_raw $wire]
+  if {[llength $raw_after] != [llength $raw_before]} {
+    error "set_wire_type: [$net getName] was encoded again at another length"
   }
+  foreach id $path_ids {
+    lassign [lindex $raw_before $id] opcode data
+    lset raw_before $id [list [expr {$opcode & 0x1f}] $data]
+    lassign [lindex $raw_after $id] opcode data
+    lset raw_after $id [list [expr {$opcode & 0x1f}] $data]
+  }
+  if {$raw_after ne $raw_before} {
+    error "set_wire_type: [$net getName] changed its encoding beyond the wire type"
+  }
+}
+
+# Opcode and data of each position of a wire's encoding
+proc wire_raw {wire} {
+  set raw {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend raw [list [$wire getOpcode $index] [$wire getData $index]]
+  }
+  return $raw
 }

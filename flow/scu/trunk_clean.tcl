@@ -50,7 +50,10 @@ foreach net $trunks {
 }
 set freed 0
 set kept 0
+set movable [dict create]
 foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+  set marker_trunks {}
+  set marker_signals 0
   foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> net_name]} continue
     # The report escapes every bracket, and the database keeps the escapes
@@ -65,12 +68,22 @@ foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
     set net_name [$net getName]
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $trunk_names $net_name]} {
+      lappend marker_trunks $net
       incr kept
       continue
     }
+    incr marker_signals
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr freed
+    }
+  }
+
+  # A marker between trunks, or between a trunk and a supply or a cell, has
+  # no freed net to move, so its trunks stay movable.
+  if {!$marker_signals} {
+    foreach net $marker_trunks {
+      dict set movable $net 1
     }
   }
 }
@@ -84,22 +97,26 @@ puts "Clean-up: [lift_clock_trunk_guides $block $trunks] trunk guides lifted"
 # The router still took 10 trunks below Metal4 in R47's clean-up, and the
 # later rounds more. With TRUNK_FIXED, as in the top's last step, the trunks'
 # wiring is fixed for the route, so that only the freed nets move, and marked
-# routed again after it.
+# routed again after it. The router reports no marker between two fixed nets,
+# and in R52 two trunk shorts and a trunk beside a supply strap stayed so, which
+# is why the trunks of such markers are not fixed.
 set keep_trunks [expr {[info exists ::env(TRUNK_FIXED)] && $::env(TRUNK_FIXED)}]
+set fixed {}
 if {$keep_trunks} {
   foreach net $trunks {
+    if {[dict exists $movable $net]} continue
     set_wire_type $net FIXED
+    lappend fixed $net
   }
+  puts "Clean-up: [llength $fixed] trunks fixed, [dict size $movable] left movable"
 }
 
 # The route is bounded, and markers that remain are reported.
 set start [clock seconds]
 detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 16
 set route_seconds [expr {[clock seconds] - $start}]
-if {$keep_trunks} {
-  foreach net $trunks {
-    set_wire_type $net ROUTED
-  }
+foreach net $fixed {
+  set_wire_type $net ROUTED
 }
 set markers [route_markers $reports/${name}_drc.rpt]
 set after [llength [clock_trunk_exceptions $trunks]]
