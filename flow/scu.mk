@@ -228,14 +228,16 @@ close-scu: eco-chain-scu
 
 # The trunks that the rounds took below Metal4 (18 in R47) are routed again
 # on Metal4 and Metal5, and the nets at their markers are rerouted with the
-# other trunks' wiring fixed (R51, R53). A trunk that the clean-up moves can
-# leave Metal4 again, so a second pass and clean-up follow, which find
-# nothing to do when the first left no exception. The GDS is then streamed
-# with the partitions merged. Its database is the top's signed-off layout.
+# other trunks' wiring fixed (R51 to R53). A trunk that the clean-up has to
+# move can leave Metal4 again (R53: 18, 4, then 1 exception), so pass and
+# clean-up repeat, up to four times, until a clean-up leaves no exception.
+# The GDS is then streamed with the partitions merged. Its database is the
+# top's signed-off layout.
 trunk_pass  = env $(call top_env,$(LINK_VIEWS)) TRUNK_STEP=route TRUNK_IN=$(1) TRUNK_OUT=$(2) \
                 $(ROUTE_RUN) -log $(TOP_BUILD)/$(2).log $(FLOW_DIR)/trunk_repair.tcl
 trunk_clean = env $(call top_env,$(LINK_VIEWS)) TRUNK_IN=$(1) TRUNK_OUT=$(2) TRUNK_FIXED=1 \
                 $(ROUTE_RUN) -log $(TOP_BUILD)/$(2).log $(FLOW_DIR)/scu/trunk_clean.tcl
+trunk_files = .odb .def .v .spef _slow.spef _fast.spef
 eco_stream  = LAYOUT_DEF=$(TOP_BUILD)/7_eco.def GDS_OUT=$(TOP_BUILD)/7_eco.gds LAYOUT_PNG=$(TOP_BUILD)/reports/eco.png
 
 eco-scu: close-scu
@@ -246,8 +248,16 @@ eco-scu: close-scu
 	   $(FLOW_DIR)/scu/stream.py $(FLOW_DIR)/scu/route_image.py" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco_slow.spef \
 	   $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/reports/eco.png" \
-	  sh -c '$(call trunk_pass,7_eco_10,7_eco_11) && $(call trunk_clean,7_eco_11,7_eco_12) && \
-	         $(call trunk_pass,7_eco_12,7_eco_13) && $(call trunk_clean,7_eco_13,7_eco) && \
-	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py && \
+	  sh -c 'set -e; input=7_eco_10; \
+	         for round in 1 2 3 4; do \
+	           rm -f $(TOP_BUILD)/reports/7_eco_trunk$${round}_pass_drc.rpt; \
+	           $(call trunk_pass,$$input,7_eco_trunk$${round}_pass); \
+	           $(call trunk_clean,7_eco_trunk$${round}_pass,7_eco_trunk$$round); \
+	           input=7_eco_trunk$$round; \
+	           grep -q "^trunk exceptions out  *0$$" $(TOP_BUILD)/reports/$${input}_summary.rpt && break; \
+	         done; \
+	         for suffix in $(trunk_files); do cp $(TOP_BUILD)/$$input$$suffix $(TOP_BUILD)/7_eco$$suffix; done; \
+	         env $(call top_env,$(LINK_VIEWS)) $(final_env) $(eco_stream) klayout -zz -r $(FLOW_DIR)/scu/stream.py; \
 	         env $(eco_stream) klayout -z -nc -rx -r $(FLOW_DIR)/scu/route_image.py'
+
 

@@ -91,9 +91,10 @@ The clean-up route took 322 s.
 5. Outcome
 ==========
 
-The step closes the trunk rule on the database it was tried on, without
-sign-off's own run on it. The top's ECO (``make eco-scu``) now ends with it
-after the last closing round: the trunk pass on ``7_eco_10`` and the
-clean-up with fixed trunks, which writes ``7_eco``. The clean-up after the
-put-back in the ECO chain keeps its trunks free as before, so the chain is
-unchanged. R52 runs ``make signoff`` with the step.
+The step closed the trunk rule on the database it was tried on, but no
+sign-off ran on it. R52 then found two faults of this commit's step that
+the rule report and the router's markers do not show: the wire encoder
+lost every trunk's minimum-area patches, and markers between two fixed
+nets were neither repaired nor reported. R51's database has the first
+fault and so is no clean layout. Both are fixed in ``1fff640``
+(``runs/r52_trunk_step_signoff.rst``).
