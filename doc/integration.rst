@@ -413,17 +413,15 @@ LVS is clean at both levels, and neither level has an antenna violation.
 Both levels end in SIGNOFF PASS in the sign-off of ``make signoff``
 (R47): ``scu_link`` with setup +0.114 ns and hold +0.029 ns, ``scu``
 with ``clk_core`` setup +0.123 ns and hold +0.031 ns, its PHY
-transmit outputs within their 5.0 ns budget. The block is nevertheless not
-signed off as a whole, because two of the project's own checks stay open
-(SCU specification, sections 8 and 10), after three recorded attempts at
-the trunk rule and at the partition's port registers and two at the top's
-port registers:
+transmit outputs within their 5.0 ns budget. The top's ECO now ends with
+trunk rounds that leave no clock trunk below Metal4, and its sign-off on
+that database passes with setup +0.095 ns and hold +0.031 ns (R53). The
+views of this release are still R47's, whose top has 18 trunk nets with
+short Metal2 or Metal3 wires beyond an access patch. The block is not
+signed off as a whole, because one of the project's own checks stays open
+(SCU specification, section 10) after three recorded attempts at each
+level:
 
-- the clock trunk rule at the top: 18 clock trunk nets have shapes on
-  Metal2 or Metal3 beyond an access patch, put there by the detailed
-  router's repair in the clean-up route and the later ECO rounds. The
-  partition has none. The wires are legal and extracted in every figure
-  above; the rule is one of the product's yield rules.
 - port-register spread against 0.15 ns at the slow corner: the
   partition's core-side port registers 0.189 ns, and at the top the AXI
   port registers 0.267 ns and the registers facing each partition

@@ -756,10 +756,16 @@ own when its net is a trunk. A register whose net carries more than
 0.28 pF takes its drive 2 size, and a hold delay cell in that state gets a
 buffer beside it. The top's tree is built without dummy
 loads, since an inverter hung on a register leaf makes that leaf a trunk.
-The partition ends with no trunk exception. The top ends with 18 trunk
-nets of 1,802 outside the rule (R47): the detailed router's repair in the
-clean-up route and in the later rounds puts short Metal2 and Metal3 wires
-on them beyond an access patch. That miss stays open.
+The partition ends with no trunk exception. At the top the detailed
+router's repair in the clean-up route and in the later rounds still put
+short Metal2 and Metal3 wires beyond an access patch on 18 trunks (R47).
+The top's last stage therefore routes those trunks again on Metal4 and
+Metal5 and then reroutes the nets at their markers with every other
+trunk's wiring fixed, since the router neither rips up nor reroutes a
+fixed net. A marker between two trunks, or between a trunk and a supply,
+has no such net to move, and its trunks stay movable. Pass and clean-up
+repeat until a clean-up leaves no exception, three times on R47's
+database (R53).
 
 The rule report reads the rules as follows. An access patch is a shape on
 Metal1 to Metal3 that lies within two routing pitches of its own layer around

@@ -162,6 +162,12 @@ R51     008a0f4     scu         trunk step    +0.152 (flow, on its    0         
                                 trunks on                                                                          free tracks 0
                                 R50's closed
                                 database
+R52     008a0f4     both        make signoff  +0.100 / +0.114 /       0            +0.031 ns    0           2      as R47; trunks 0, but        ``r52_trunk_step_signoff.rst``
+                                with the      +21.763 (sign-off,                                                   patches lost and two trunk
+                                trunk step    flat)                                                                shorts: scu SIGNOFF FAIL
+R53     b41dd92     scu         trunk rounds  +0.095 / +0.114 /       0            +0.031 ns    0           0      as R47; trunks 0 of 1,802;   ``r53_trunk_rounds_signoff.rst``
+                                and sign-off  +21.763 (sign-off,                                                   SIGNOFF PASS scu
+                                              flat)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -15,14 +15,14 @@ scu,core_area_um2,9.42867e+06
 scu,die_area_um2,9.53632e+06
 scu,excepted_endpoints,540
 scu,exceptions,17
-scu,hold_slack_ns,0.030815
+scu,hold_slack_ns,0.030816
 scu,max_delays_ns,7
 scu,period_ns,7.142
 scu,power_mw,110.447
-scu,setup_slack_ns,0.122602
+scu,setup_slack_ns,0.095285
 scu,synth_cells,48629
 scu,timed_endpoints,50287
-scu,wire_length_um,6.1177e+06
+scu,wire_length_um,6.11771e+06
 scu_link,bench_ack_latency_cycles,8
 scu_link,bench_axi_read_slot_pct,85.7
 scu_link,bench_axi_write_slot_pct,85.7

@@ -8,29 +8,32 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![The top after its ECO on the frozen outline, partitions merged (R47)](runs/scu_route.png)
+![The top after its ECO on the frozen outline, partitions merged (R53)](runs/scu_route.png)
 
 **Release 1.0.** The outline frozen with the RTL is built: partitions of
 1,038.4 x 1,644.3 um at a pitch of 1,058.4 um, and a die of 4,247.2 x
 2,245.3 um (1.89:1, specification, section 7.1.2). One `make signoff` at
 commit c2146d5 (R47) built both levels from an empty build folder to GDS
-with their ECOs, ran `signoff run` on each and the own checks. **Both
-levels end in SIGNOFF PASS** there: `scu_link` with 29 checks passed, `scu`
-with 30 checks passed. The release runs (`signoff run --release`, R49)
-give SIGNOFF PASS at `scu_link` and SIGNOFF PASS (31 checks passed) at `scu`. **The design is
-not signed off as a whole**, because two of the project's own checks stay
-open after their recorded attempts: the top's clock trunk rule (18
-trunk nets below Metal4) and the port-register clock spread at both levels.
-The RTL is frozen; the one change since freeze fixes a fault that a failing
-bench case found (R34). Every figure below names its run; R47's figures
-come from commit c2146d5.
+with their ECOs, ran `signoff run` on each and the own checks, with
+SIGNOFF PASS at both levels. Since then the top's ECO ends with trunk
+rounds that put its clock trunks back on Metal4 and Metal5 (R51 to R53):
+at commit b41dd92 the top's ECO and `signoff run` give **SIGNOFF PASS**
+(30 checks passed) with the rule report at zero for each rule at both
+levels (R53), in a build folder that held R47's earlier stages, so that
+figure comes from no clean `make signoff`. The partition's figures are
+R47's, and its sign-off at commit 008a0f4 (R52) passed again. **The
+design is not signed off as a whole**, because one of the project's own
+checks stays open after its recorded attempts: the port-register clock
+spread at both levels. The release 1.0 views are R47's. The RTL is
+frozen; the one change since freeze fixes a fault that a failing bench
+case found (R34). Every figure below names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.114 ns over both clocks in sign-off; `scu` +0.123 ns in sign-off, +0.123 ns in flat timing | R47 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.114 ns over both clocks in sign-off (R47); `scu` +0.095 ns in sign-off, +0.095 ns in flat timing (R53) | R47, R53 |
 | Link clock, slow corner | 100 MHz | `scu_link` +0.114 ns in sign-off; +0.114 ns in flat timing across both levels, PHY outputs included | R47 |
-| Ring clock | 25 MHz | `scu` +21.763 ns in flat timing | R47 |
-| Hold, slow and fast corners | met | `scu_link` +0.029 ns, `scu` +0.031 ns in sign-off | R47 |
+| Ring clock | 25 MHz | `scu` +21.763 ns in flat timing | R53 |
+| Hold, slow and fast corners | met | `scu_link` +0.029 ns (R47), `scu` +0.031 ns (R53) in sign-off | R47, R53 |
 | Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads | R47 (bench in sign-off) |
 | Acknowledge return | <= 10 link cycles | 8 | R47 |
 | Ring answer | <= 8 ring cycles | 6 | R47 |
@@ -38,8 +41,8 @@ come from commit c2146d5.
 | Outline | about 2:1 | 4,247.2 x 2,245.3 um, 1.89:1 | R47 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2; 9,536,323 um2, both met in sign-off | R47 |
 | Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 90% and 95%; `scu` 86.7% and 80% | R47 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns; `scu` AXI 0.267 ns, partitions 0.227 to 0.568 ns, ring 0.028 ns: **open** | own check, R47; attempts R30, R48, R50 |
-| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` trunks 18 of 1,802, padding 0, free tracks 0: **open** | own check, R47 |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.189 ns, PHY links 0.021 to 0.035 ns; `scu` AXI 0.268 ns, partitions 0.227 to 0.569 ns, ring 0.028 ns: **open** | own check, R53; attempts R30, R48, R50 |
+| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0; `scu` trunks 0 of 1,802, padding 0, free tracks 0 | own check, R53 |
 | Scan shift, every chain | passes | 12 of 12 chains in the partition; 68 of 68 at the top, partitions included | own check, R47 |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known | own check, R47 |
 | Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.077%; `scu` 0.128% on VDD (1.53 mV), 0.108% on VSS | R47 |
@@ -47,7 +50,8 @@ come from commit c2146d5.
 | Power, workload | - | `scu_link` 16.52 mW; `scu` 110.4 mW, the four partitions included | R47 |
 | Clock slew, typical corner | at most 150 ps | `scu_link` 117 ps; `scu` 104 ps | R47 |
 
-Closed: the outline at RTL freeze at both levels; one `make signoff` from
+Closed: the outline at RTL freeze at both levels; the rule report at zero
+for each rule at both levels (R53); one `make signoff` from
 an empty build folder, with SIGNOFF PASS at both levels (R47), which
 repeats R46's figures to the digit; the partition's clock plan, with its
 PHY registers on a branch of their own and the PHY beats timed at the pin
@@ -58,13 +62,6 @@ sign-off; flat timing across both levels in both modes; the hand-off views
 (`make views`) and the integration notes (`doc/integration.rst`). Open,
 each with its cause in the run records and its row in `signoff/pending`:
 
-- the top's clock trunk rule, 18 trunk nets of 1,802 with Metal2 or
-  Metal3 beyond an access patch, which the detailed router's repair puts
-  there in the clean-up route and the later rounds. Three attempts have
-  not closed it: a trunk route of its own before the signal route (R31),
-  the trunks put back after the ECO's first rounds with a clean-up route
-  (R43), and that clean-up with the trunks' guides lifted to Metal4 and
-  Metal5 (R44, best figure 9);
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
