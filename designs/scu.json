@@ -29,6 +29,7 @@
     "rtl/scu_pulse_sync.sv",
     "rtl/scu_regs.sv",
     "rtl/scu_reset_sync.sv",
+    "rtl/scu_reset_either.sv",
     "rtl/scu_ring_node.sv",
     "rtl/scu_sf.sv",
     "rtl/scu_sram_1p_256x64.sv",

@@ -15,6 +15,7 @@
     "rtl/scu_link_regs.sv",
     "rtl/scu_pulse_sync.sv",
     "rtl/scu_reset_sync.sv",
+    "rtl/scu_reset_either.sv",
     "rtl/scu_sram_2p_256x64.sv",
     "rtl/scu_stage_fifo.sv",
     "rtl/scu_sync.sv"

@@ -50,6 +50,10 @@ module scu_link_regs (
   logic [31:0] register_value [3][REGISTERS];
   logic        hit [3][REGISTERS];
   logic        count_event [3][COUNTERS];
+  logic        core_either_rst_n;
+  logic        link_either_rst_n;
+  logic        core_pending;
+  logic        link_pending;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -84,6 +88,36 @@ module scu_link_regs (
   assign offset = addr_q[3:0];
 
   // ---------------------------------------------------------------------------
+  // Crossing resets
+  // ---------------------------------------------------------------------------
+
+  // Either domain's reset clears both sides of every pulse crossing, so that
+  // a reset of one side is never taken for an event
+  scu_reset_either u_core_either (
+    .clk           (clk_core),
+    .own_rst_n     (core_rst_n),
+    .other_rst_n   (link_rst_n),
+    .other_reset_n (link_either_rst_n),
+    .other_pending (link_pending),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_either_rst_n),
+    .clear         (),
+    .pending       (core_pending)
+  );
+
+  scu_reset_either u_link_either (
+    .clk           (clk_link),
+    .own_rst_n     (link_rst_n),
+    .other_rst_n   (core_rst_n),
+    .other_reset_n (core_either_rst_n),
+    .other_pending (core_pending),
+    .test_mode     (test_mode),
+    .rst_out_n     (link_either_rst_n),
+    .clear         (),
+    .pending       (link_pending)
+  );
+
+  // ---------------------------------------------------------------------------
   // Per link
   // ---------------------------------------------------------------------------
 
@@ -109,10 +143,10 @@ module scu_link_regs (
 
     scu_pulse_sync u_resync_sync (
       .src_clk   (clk_core),
-      .src_rst_n (core_rst_n),
+      .src_rst_n (core_either_rst_n),
       .src_pulse (resync_q[i]),
       .dst_clk   (clk_link),
-      .dst_rst_n (link_rst_n),
+      .dst_rst_n (link_either_rst_n),
       .dst_pulse (resync_start[i])
     );
 
@@ -133,10 +167,10 @@ module scu_link_regs (
 
       scu_pulse_sync u_event_sync (
         .src_clk   (clk_link),
-        .src_rst_n (link_rst_n),
+        .src_rst_n (link_either_rst_n),
         .src_pulse (link_events[i][k]),
         .dst_clk   (clk_core),
-        .dst_rst_n (core_rst_n),
+        .dst_rst_n (core_either_rst_n),
         .dst_pulse (count_event[i][k])
       );
 

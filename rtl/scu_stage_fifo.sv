@@ -40,9 +40,13 @@ module scu_stage_fifo #(
     end
   endfunction
 
-  logic             reset_either_n;
+  logic             both_rst_n;
   logic             wr_reset_n;
   logic             rd_reset_n;
+  logic             wr_pending;
+  logic             rd_pending;
+  logic             wr_clear;
+  logic             rd_clear;
   logic [DEPTH-1:0] wr_pointer_q;
   logic [DEPTH-1:0] wr_pointer_sync;
   logic [DEPTH-1:0] rd_pointer_q;
@@ -57,24 +61,40 @@ module scu_stage_fifo #(
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Either raw reset clears both pointers, so that a reset of one domain
-  // never leaves the other side with a stale occupancy. Each side is then
-  // released on its own clock. The storage is not reset.
-  assign reset_either_n = wr_rst_n & rd_rst_n;
-
-  scu_reset_sync u_wr_reset (
-    .clk       (wr_clk),
-    .rst_in_n  (reset_either_n),
-    .test_mode (test_mode),
-    .rst_out_n (wr_reset_n)
+  // Either reset clears both sides, so that a reset of one domain never
+  // leaves the other side with a stale occupancy. Each side takes the other
+  // side's reset on its own clock edges, so its pointers and outputs change
+  // only at those edges. A pointer is cleared only once the other side is
+  // seen in reset, because the other side would otherwise sample the jump
+  // of several bits, and neither side is released before both pointers are
+  // clear. The storage is not reset.
+  scu_reset_either u_wr_reset (
+    .clk           (wr_clk),
+    .own_rst_n     (wr_rst_n),
+    .other_rst_n   (rd_rst_n),
+    .other_reset_n (rd_reset_n),
+    .other_pending (rd_pending),
+    .test_mode     (test_mode),
+    .rst_out_n     (wr_reset_n),
+    .clear         (wr_clear),
+    .pending       (wr_pending)
   );
 
-  scu_reset_sync u_rd_reset (
-    .clk       (rd_clk),
-    .rst_in_n  (reset_either_n),
-    .test_mode (test_mode),
-    .rst_out_n (rd_reset_n)
+  scu_reset_either u_rd_reset (
+    .clk           (rd_clk),
+    .own_rst_n     (rd_rst_n),
+    .other_rst_n   (wr_rst_n),
+    .other_reset_n (wr_reset_n),
+    .other_pending (wr_pending),
+    .test_mode     (test_mode),
+    .rst_out_n     (rd_reset_n),
+    .clear         (rd_clear),
+    .pending       (rd_pending)
   );
+
+  // Pointers are cleared at once only while both raw resets are asserted,
+  // as at power-on
+  assign both_rst_n = wr_rst_n | rd_rst_n;
 
   assign wr_ready = wr_reset_n;
   assign rd_ready = rd_reset_n;
@@ -91,13 +111,15 @@ module scu_stage_fifo #(
     .q     (rd_pointer_sync)
   );
 
-  assign wr_full = (wr_pointer_q == ~rd_pointer_sync);
+  assign wr_full = wr_reset_n & (wr_pointer_q == ~rd_pointer_sync);
 
   // Write pointer
-  always_ff @(posedge wr_clk or negedge wr_reset_n) begin
-    if (!wr_reset_n) begin
+  always_ff @(posedge wr_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       wr_pointer_q <= '0;
-    end else if (wr_push) begin
+    end else if (wr_clear) begin
+      wr_pointer_q <= '0;
+    end else if (wr_reset_n && wr_push) begin
       wr_pointer_q <= johnson_next(wr_pointer_q);
     end
   end
@@ -119,7 +141,10 @@ module scu_stage_fifo #(
   // Storage
   // ---------------------------------------------------------------------------
 
-  assign entry_write = johnson_entry(wr_pointer_q) & {DEPTH{wr_push}};
+  // A push that meets a reset of the write side is dropped. Its pointer then
+  // names entry 0, which the read side can still hold as an unread entry
+  // until it takes the reset.
+  assign entry_write = johnson_entry(wr_pointer_q) & {DEPTH{wr_push & wr_reset_n}};
 
   // One clock gate per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -151,13 +176,15 @@ module scu_stage_fifo #(
     .q     (wr_pointer_sync)
   );
 
-  assign rd_valid = (rd_pointer_q != wr_pointer_sync);
+  assign rd_valid = rd_reset_n & (rd_pointer_q != wr_pointer_sync);
 
   // Read pointer
-  always_ff @(posedge rd_clk or negedge rd_reset_n) begin
-    if (!rd_reset_n) begin
+  always_ff @(posedge rd_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
       rd_pointer_q <= '0;
-    end else if (rd_pop) begin
+    end else if (rd_clear) begin
+      rd_pointer_q <= '0;
+    end else if (rd_reset_n && rd_pop) begin
       rd_pointer_q <= johnson_next(rd_pointer_q);
     end
   end

@@ -63,10 +63,11 @@ modes  = ["func"]
 reason = "core reset port, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_axi_write.m_axi_bready"]
+to     = ["u_ring_node.u_core_ready_sync.stage1_q"]
 modes  = ["func"]
-reason = "the core side's share of the ring node's combined handshake reset; synthesis merged that register with m_axi_bready, which also rises one cycle after the core reset"
+reason = "core_ready, a level that is high while clk_core logic is out of reset, through the ring node's two-flop synchronizer; synthesis merged its register with m_axi_bready, which rises one cycle after the core reset"
 
 [[crossing]]
 scheme = "qualified"

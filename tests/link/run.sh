@@ -25,6 +25,7 @@ primitives=(
   "$root/rtl/scu_sync.sv"
   "$root/rtl/scu_pulse_sync.sv"
   "$root/rtl/scu_reset_sync.sv"
+  "$root/rtl/scu_reset_either.sv"
   "$root/rtl/scu_clock_gate.sv"
   "$root/rtl/scu_stage_fifo.sv"
   "$root/rtl/scu_sram_2p_256x64.sv"

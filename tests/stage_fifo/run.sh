@@ -38,12 +38,14 @@ done
 fifo_rtl=(
   "$root/rtl/scu_sync.sv"
   "$root/rtl/scu_reset_sync.sv"
+  "$root/rtl/scu_reset_either.sv"
   "$root/rtl/scu_clock_gate.sv"
   "$root/rtl/scu_stage_fifo.sv"
 )
 wrapper_rtl=(
   "$root/rtl/scu_sync.sv"
   "$root/rtl/scu_reset_sync.sv"
+  "$root/rtl/scu_reset_either.sv"
   "$root/rtl/scu_clock_gate.sv"
   "$root/rtl/scu_pulse_sync.sv"
   "$root/rtl/scu_sram_2p_256x64.sv"
@@ -187,10 +189,11 @@ tops=(
   "scu_sync           scu_sync"
   "scu_pulse_sync     scu_sync scu_pulse_sync"
   "scu_reset_sync     scu_sync scu_reset_sync"
+  "scu_reset_either   scu_sync scu_reset_either"
   "scu_clock_gate     scu_clock_gate"
   "scu_sram_2p_256x64 scu_sram_2p_256x64"
   "scu_sram_1p_256x64 scu_sram_1p_256x64"
-  "scu_stage_fifo     scu_sync scu_reset_sync scu_clock_gate scu_stage_fifo"
+  "scu_stage_fifo     scu_sync scu_reset_either scu_clock_gate scu_stage_fifo"
 )
 
 mkdir -p "$build/yosys"
@@ -216,9 +219,11 @@ done
 # Each entry is a name and a sed expression applied to a copy of the RTL.
 # A copy that the expression leaves unchanged counts as a failure.
 mutants=(
-  "own_reset_only s/assign reset_either_n = wr_rst_n \& rd_rst_n;/assign reset_either_n = wr_rst_n;/"
+  "other_reset_dropped s/    .other_rst_n   (rd_rst_n),/    .other_rst_n   (1'b1),/;s/    .other_pending (rd_pending),/    .other_pending (1'b0),/"
+  "other_reset_at_once s/    .own_rst_n     (rd_rst_n),/    .own_rst_n     (rd_rst_n \& wr_rst_n),/"
+  "release_unordered   s/    .other_pending (wr_pending),/    .other_pending (1'b0),/"
   "entry_decode   s/johnson_entry\[0\] = pointer\[0\] ~^ pointer\[DEPTH-1\];/johnson_entry[0] = pointer[0] ^ pointer[DEPTH-1];/"
-  "full_one_late  s/assign wr_full = (wr_pointer_q == ~rd_pointer_sync);/assign wr_full = (wr_pointer_q == ~johnson_next(rd_pointer_sync));/"
+  "full_one_late  s/assign wr_full = wr_reset_n \& (wr_pointer_q == ~rd_pointer_sync);/assign wr_full = wr_reset_n \& (wr_pointer_q == ~johnson_next(rd_pointer_sync));/"
   "freed_by_edge  s/freed_pointer_q <= johnson_next(freed_pointer_q);/freed_pointer_q <= rd_pointer_sync;/"
 )
 
@@ -232,13 +237,13 @@ for mutant in "${mutants[@]}"; do
     continue
   fi
   if ! verilator_build "$name" tb_stage_fifo -GDEPTH=3 \
-       "${fifo_rtl[@]:0:3}" "$build/$name/scu_stage_fifo.sv" "$here/tb_stage_fifo.sv" \
+       "${fifo_rtl[@]:0:4}" "$build/$name/scu_stage_fifo.sv" "$here/tb_stage_fifo.sv" \
        "${cell_libraries[@]}"; then
     record "$name build" fail
     continue
   fi
   log=$build/$name/slow_write.log
-  if judge "$log" "$build/$name/sim" +wr_ns=17 +rd_ns=3 +jitter=0.2 +seed=4; then
+  if judge "$log" "$build/$name/sim" +wr_ns=17 +rd_ns=3 +jitter=0.2 +seed=4 +resets=40; then
     record "$name not caught" fail
   else
     record "$name caught: $(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log")" pass

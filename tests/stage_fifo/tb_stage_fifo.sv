@@ -77,6 +77,10 @@ module tb_stage_fifo #(
   int               pop_stall;
   int               errors;
   int               sequence_number;
+  bit               other_taken;
+  bit               rd_cleared;
+  real              wr_edge;
+  real              rd_edge;
 
   int               random_state;
 
@@ -180,6 +184,15 @@ module tb_stage_fifo #(
     if ((^{rd_ready, rd_valid}) === 1'bx) begin
       fail("unknown read-side status");
     end
+    if (!rd_ready && rd_valid) begin
+      fail("rd_valid while the read side is in reset");
+    end
+    if (in_reset && !rd_ready) begin
+      rd_cleared = 1'b1;
+    end
+    if (in_reset && rd_cleared && rd_ready && rd_valid) begin
+      fail("rd_valid after the read side was cleared, with nothing pushed since");
+    end
     if (!in_reset && rd_ready) begin
       if (rd_first_cycle && rd_valid) begin
         fail("read side not empty in its first cycle after reset");
@@ -214,6 +227,47 @@ module tb_stage_fifo #(
         fail("no pop for 1000 read cycles with entries outstanding");
         pop_stall = 0;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs change only at their own clock edges
+  // ---------------------------------------------------------------------------
+
+  // Each side's status, and the head entry while valid, must change only at an edge of its
+  // own clock or when its own reset asserts. A change between edges would
+  // reach the side's registers inside their setup window.
+  always @(posedge wr_clk) wr_edge = $realtime;
+  always @(posedge rd_clk) rd_edge = $realtime;
+
+  always @(wr_ready, wr_full, wr_freed) begin
+    #(0.001);
+    if (wr_rst_n && $realtime - 0.001 > wr_edge + 1e-6) begin
+      fail("write-side status changed between write clock edges");
+    end
+  end
+
+  always @(rd_ready, rd_valid) begin
+    #(0.001);
+    if (rd_rst_n && $realtime - 0.001 > rd_edge + 1e-6) begin
+      fail("read-side status changed between read clock edges");
+    end
+  end
+
+  // Between read edges only an entry write can move the head's bits
+  logic [WIDTH-1:0] rd_head;
+  bit               rd_head_valid;
+
+  always @(posedge rd_clk) begin
+    #(0.001);
+    rd_head       = rd_data;
+    rd_head_valid = rd_valid;
+  end
+
+  always @(posedge wr_clk) begin
+    #(0.002);
+    if (rd_rst_n && rd_head_valid && rd_valid && rd_data !== rd_head && $realtime - 0.002 > rd_edge + 1e-6) begin
+      fail("head entry changed between read clock edges while valid");
     end
   end
 
@@ -291,6 +345,7 @@ module tb_stage_fifo #(
       resets_busy++;
     end
     in_reset = 1'b1;
+    rd_cleared = 1'b0;
     expected.delete();
     popped = 0;
     freed = 0;
@@ -307,17 +362,39 @@ module tb_stage_fifo #(
     end
 
     #(0.05);
-    if (wr_ready || rd_ready) begin
-      fail($sformatf("%s reset left a side ready", side));
+    if (write_side ? wr_ready : rd_ready) begin
+      fail($sformatf("%s reset left its own side ready", side));
     end
+
+    // The other side takes the reset at its own second or third edge, also
+    // after a pulse shorter than its clock period
+    other_taken = 1'b0;
+    fork
+      begin
+        int edges;
+        edges = 0;
+        while (write_side ? rd_ready : wr_ready) begin
+          if (write_side) begin
+            @(posedge rd_clk);
+          end else begin
+            @(posedge wr_clk);
+          end
+          #(SETTLE);
+          edges++;
+          if (edges > 3) begin
+            fail($sformatf("%s reset not taken by the other side within three of its edges", side));
+            break;
+          end
+        end
+        other_taken = 1'b1;
+      end
+    join_none
     #(pick(1, 60));
-    if (rd_valid) begin
-      fail("rd_valid during reset");
-    end
 
     // Release
     wr_rst_n = 1'b1;
     rd_rst_n = 1'b1;
+    wait (other_taken);
     in_reset = 1'b0;
     resets_done++;
     push_words(pick(50, 200));

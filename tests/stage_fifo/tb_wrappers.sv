@@ -237,7 +237,7 @@ module tb_wrappers;
     down_count = 0;
     up_count = 0;
 
-    // Fast to slow, at least five fast cycles (35.7 ns) between pulses
+    // Fast to slow, at least six fast cycles (42.9 ns) between pulses
     for (int i = 0; i < 50; i++) begin
       @(posedge fast_clk);
       #(SETTLE);
@@ -246,7 +246,7 @@ module tb_wrappers;
       @(posedge fast_clk);
       #(SETTLE);
       down_src = 1'b0;
-      repeat (pick(3, 12)) @(posedge fast_clk);
+      repeat (pick(4, 12)) @(posedge fast_clk);
     end
 
     // Slow to fast, at least three slow cycles between pulses
