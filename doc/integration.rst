@@ -341,7 +341,8 @@ Reset             Effect
 While a domain is in reset, no port of it accepts a transfer. The AXI master
 holds its valids, ``m_axi_rready`` and ``m_axi_bready`` low, PHY beats are
 ignored and ``phy_tx_valid`` is low, and the ring node forwards requests
-unanswered.
+unanswered while ``clk_core`` logic is in reset and for up to three ring cycles
+after either domain leaves reset (SCU interface, section 2).
 
 7. Test
 =======

@@ -46,7 +46,10 @@ Reset             Effect
                   transactions are abandoned, so the memory side must be reset with it.
                   Clears every staging FIFO. Each link that was up starts a new
                   resynchronization with its far end, which empties its send queue and
-                  receive region. ``link_up`` rises again when that is answered.
+                  receive region. ``link_up`` rises again when that is answered. A ring
+                  request that the node holds when ``rst_core_n`` asserts is either dropped
+                  without an answer, or made again after the reset and answered. Its access
+                  may also have taken effect before the reset.
 ``rst_link_n``    Clears every link side (framers, checkers, queues, timers) and every staging
                   FIFO. ``link_up`` of every link falls. Each running channel ends its move
                   with ``LINK_RESET`` status. Each link then resynchronizes with its far end,
@@ -63,8 +66,12 @@ No port accepts a transfer while the logic behind it is in reset:
 * A partition discards a ``tx_*`` transfer for a link whose ``link_up`` is
   low, and offers no ``rx_*`` transfer for it.
 * The ring node forwards a request unchanged and unanswered while
-  ``clk_core`` logic is in reset. It neither answers nor forwards a packet that
-  arrives before its own ring side has left reset.
+  ``clk_core`` logic is in reset. After ``rst_ring_n`` rises, a packet that
+  enters at the first or second ring edge is neither answered nor forwarded,
+  every packet from the third edge is forwarded, and SCU requests are taken
+  from the fourth edge. After ``rst_core_n`` rises, a request that enters
+  within three ring cycles after ``clk_core`` logic leaves reset may also be
+  forwarded unanswered.
 * PHY beats received while a link side is in reset are ignored, and
   ``phy_tx_valid`` is low.
 
@@ -165,11 +172,15 @@ The SCU owns the ring addresses with ``addr[15:13]`` equal to 0. A request
 (valid 1, ack 0) for one of these addresses is taken off the ring. The node
 performs the access in ``clk_core`` and then sends the answer on
 ``ring_out_*``: valid 1, ack 1, the request's write bit and address, and the
-read data (a read) or the write data (a write). The answer leaves at most 8
+read data (a read) or the write data (a write). Ring cycles are counted from
+the edge at which the node samples a packet on ``ring_in_*`` to the edge at
+which the next node samples it on ``ring_out_*``. The answer leaves at most 8
 ring cycles after the request entered. Every other packet, and every answer, is
 forwarded unchanged two ring cycles after it entered. The ring carries one
 request at a time. A request that arrives while the node still holds an earlier
-one is forwarded unchanged and unanswered.
+one is forwarded unchanged and unanswered. The node is free again from the edge
+at which its answer is put on ``ring_out_*``, so a request that enters at that
+edge is taken.
 
 3.4 Other ports
 ---------------
@@ -235,15 +246,17 @@ Offset         Name             Type  Fields
 +0             CH_CONTROL       RW    [6:0] DESC, first descriptor of the next move;
                                       [16] START, write 1 to start (reads 0)
 +1             CH_STATUS        RO    [0] BUSY, [1] DONE, [2] LINK_RESET,
-                                      [3] AXI_ERROR, [14:8] current descriptor
+                                      [3] AXI_ERROR, [14:8] running descriptor,
+                                      or the last one run once the move has ended
 +2             CH_WORDS         RO    words moved in the current or last move
 =============  ===============  ====  ================================================
 
 A write with START = 1 to an idle channel clears DONE, LINK_RESET, AXI_ERROR
 and CH_WORDS, sets BUSY and starts the move at descriptor DESC. A START to a
 busy channel is ignored. A move ends with exactly one of DONE, LINK_RESET or
-AXI_ERROR set, BUSY cleared and IRQ_STATUS bit c set. A send move counts a word
-as moved when it enters the partition. A receive move counts it when its write
+AXI_ERROR set, BUSY cleared and IRQ_STATUS bit c set. A move started while its
+link is down waits until ``link_up`` rises. A send move counts a word as moved
+when it enters the partition. A receive move counts it when its write
 response has returned.
 
 4.4 Descriptor memory
@@ -300,10 +313,11 @@ Entry    Bits      Field
 2k+1     63:32     STRIDE, signed byte distance from one block's start to the next
 =======  ========  =================================================================
 
-Word w of block b lies at ``BASE + b * STRIDE + 8w`` (modulo 2^40). A
-descriptor with BLOCK_WORDS or BLOCKS equal to 0 moves nothing. A channel reads
-both entries of a descriptor when it starts it, and NEXT is read again only
-when the descriptor ends. The move ends after the last descriptor of the chain.
+Word w of block b lies at ``BASE + b * STRIDE + 8w`` (modulo 2^40), with bits
+2:0 of BASE taken as 0 and bits 2:0 of that sum ignored. A descriptor with
+BLOCK_WORDS or BLOCKS equal to 0 moves nothing. A channel reads both entries
+of a descriptor when it starts it, and NEXT is read again only when the
+descriptor ends. The move ends after the last descriptor of the chain.
 
 6. Channel operation
 ====================
@@ -322,6 +336,11 @@ read of the link is outstanding, uses one per read and regains one per
 an ended move and is discarded. A move started after the link came up again
 sends only its own words.
 
+A read error ends the move with AXI_ERROR and drops the words of that read,
+while the words of reads already issued are still sent, so the far end's move
+can miss words. The link must be resynchronized (RESYNC) before its next
+move.
+
 6.2 Receive channel
 -------------------
 
@@ -335,6 +354,11 @@ receive link owns one entry of its own, and only while its move has words left.
 A transfer can carry one word more than the move needs. That word stays in the holding register and becomes the first word of
 the channel's next move. Any fall of ``link_up`` discards it, whether from a
 link reset at either end or from a core reset.
+
+A write error ends the move with AXI_ERROR and discards the words that the
+channel has taken from the link and not written, so the link's next move
+starts at a later word. The link must be resynchronized (RESYNC) before that
+move.
 
 A link whose receive channel is idle and which no route takes gets no
 credits. Its partition then keeps received words in the receive buffer until it
@@ -363,9 +387,12 @@ fetch in one cycle                         is served within three core cycles, a
                                            of later fetches. A fetch and a ring write
                                            to one entry in one cycle give the fetch
                                            the old contents.
-Descriptor written while its channel runs  The running descriptor is unaffected. A
-                                           change reaches the move only if it is made
-                                           before the channel fetches that descriptor.
+Descriptor written while its channel runs  BASE, BLOCK_WORDS, BLOCKS and STRIDE of
+                                           the running descriptor are unaffected, and
+                                           its NEXT and CHAIN are read again when it
+                                           ends. A change to a later descriptor
+                                           reaches the move only if it is made before
+                                           the channel fetches that descriptor.
 Two channels and the AXI ID space          Each send channel reads with ID = its link,
                                            each receive channel writes with ID = its
                                            link. Responses of one ID return in order,

@@ -147,8 +147,10 @@ read.
 A received acknowledge value ``a`` frees ``(a - oldest) mod 15`` words, where
 ``oldest`` is the sequence number of the oldest unacknowledged word. The value
 is taken only if that count is no more than the number of words sent since the
-oldest one. An acknowledge outside that range cannot occur in the protocol and
-is ignored.
+oldest one. That number counts every word sent before a rewind as well, so an
+acknowledge may reach beyond a rewound send pointer, which then moves forward
+to it. An acknowledge outside that range cannot occur in the protocol and is
+ignored.
 
 4.2 Resend timer
 ----------------
@@ -163,7 +165,7 @@ at the moment of expiry is completed first.
 
 The timeout must cover a full window and a round trip, 14 x 5 link cycles plus
 twice the PHY latency plus the acknowledgement latency. The reset value of 200
-covers a PHY latency of up to 60 link cycles each way.
+covers the PHY latency of section 5.4 with room to spare.
 
 4.3 Receiving
 -------------
@@ -239,8 +241,10 @@ The following rules apply in the order given.
    held in reset, the next sequence number and the expected sequence number
    become 0, and any pending acknowledgement is cleared.
 2. In RESYNC the framer sends a request at once and again at every expiry of a
-   timer of ``RESEND_TIMEOUT`` cycles. Received data and acknowledge-only
-   packets are ignored and counted nowhere.
+   timer of ``RESEND_TIMEOUT`` cycles. Received good data and acknowledge-only
+   packets are ignored and counted nowhere. Packets with a bad CRC are counted
+   in ``CRC_ERRORS`` in every state, and only the quiet period of section 5.4
+   counts nothing.
 3. A request received in any state is answered with an answer that carries the
    request's number. In NORMAL the request first moves the link to WAIT, which
    restarts it.
@@ -285,8 +289,8 @@ After ``rst_link_n`` is released every link of the partition sends nothing and
 ignores everything it receives for 64 link cycles, and only then sends its
 first request. The resynchronisation number restarts at 0 after such a reset,
 so an answer to an earlier request could otherwise carry the same number. The
-64 cycles cover two PHY latencies of 24 link cycles and the pipelines at both
-ends.
+PHY and cable latency is at most 24 link cycles each way, and the 64 cycles
+cover two such latencies and the pipelines at both ends.
 
 6. Core-side ports
 ==================

@@ -137,13 +137,19 @@ directly. The effect of a reset of one domain alone, as seen at the ports, is
 given in the SCU interface, section 2. It follows from four rules inside the
 design.
 
-1. State shared by two domains is cleared by either reset. The two raw resets
-   of each staging FIFO are combined, and the combined reset is synchronized
-   into each side. A reset of one domain therefore clears both pointers, and
-   each side leaves reset on the second edge of its clock after the later of
-   the two resets rises. The request and acknowledge flops of the crossing in
-   the ring node are cleared in the same way, so that a reset of one side
-   cannot leave a toggle that the other side takes for a new request.
+1. Each staging FIFO is cleared by either reset. Its two raw resets are
+   combined, and the combined reset is synchronized into each side. A reset
+   of one domain therefore clears both pointers, and each side leaves reset
+   on the second edge of its clock after the later of the two resets rises.
+   The crossing in the ring node is a four-phase handshake whose two sides
+   are reset apart. The ring side's request is cleared by ``rst_ring_n`` and
+   the core side's answer by ``rst_core_n``. The ring side takes requests
+   only while ``core_ready`` shows ``clk_core`` logic out of reset. This
+   level passes through a two-flop synchronizer that ``rst_ring_n`` also
+   clears, and the ring side drops a held request when it falls. A request
+   rises only after the answer of the previous access has fallen, so a reset
+   of one side cannot leave a level that the other side takes for a new
+   request.
 2. ``link_up`` of a link is high only while the link side is resynchronized
    with the far end and both staging FIFOs of the link are out of reset on both
    sides. It is synchronized into ``clk_core``. While it is low the partition
@@ -383,7 +389,9 @@ of 68%.
 Line rate is specified for moves whose reads carry two words. A read that
 carries one word fills an entry with one word, and a move made only of such
 reads reaches line rate when ``STAGE_DEPTH`` >= T / 7. With 3 entries at L = 12
-it reaches 84% of line rate.
+it reaches 84% of line rate. This is the figure of one link. The read channel
+issues one read per core cycle, so twelve links of one-word reads together
+reach at most 7/12 of line rate.
 
 6.3 Receive credit loop
 -----------------------
@@ -436,24 +444,23 @@ No.    Stage                                            Link cycles
 2      CRC check and acceptance                         1
 3      Acknowledgement to the framer of the link        1
 4      Wait for the next packet start                   0 to 4
-5      Beat 0 built with the acknowledgement            1
-6      Output register                                  1
-Total  worst case                                       9
+5      Output register                                  1
+Total  worst case                                       8
 =====  ===============================================  ===========
 
 A streaming framer starts a packet every 5 link cycles, so an acknowledgement
 that just misses a start waits 4 cycles. An idle framer sends an
-acknowledge-only packet at once. The worst case uses 9 of the 10 cycles, which
-leaves one cycle of margin.
+acknowledge-only packet at once. The worst case uses 8 of the 10 cycles, which
+leaves two cycles of margin.
 
 With 14 packets in flight a link sends for 70 link cycles before it needs an
 acknowledgement. Let d be the PHY and cable latency in link cycles each way.
 Counted from the first beat of a packet, its last beat leaves after 4 cycles
-and reaches the far end after d more. The acknowledgement leaves within 9
+and reaches the far end after d more. The acknowledgement leaves within 8
 cycles and arrives after d more, and the last beat of the packet that carries
 it follows 4 cycles later. The checker and the framer then need 3 cycles to
 free the window and 2 more to put the first beat of the next packet on the
-pins. Streaming continues when 22 + 2d <= 70, that is for d up to 24 link
+pins. Streaming continues when 21 + 2d <= 70, that is for d up to 24 link
 cycles.
 
 7. Floorplan
@@ -1036,7 +1043,7 @@ insertion delay, and the rule report. Results are kept in the run records.
    buffers (section 7.3).
 2. The strip is only about 190 µm tall for the 128-bit paths to four
    partitions, and the cell area of the partition may grow (section 7.1).
-3. The acknowledgement budget leaves one link cycle (section 6.4).
+3. The acknowledgement budget leaves two link cycles (section 6.4).
 4. The free Metal5 tracks narrow the Metal5 straps, so TopMetal1 carries the
    current (section 9).
 5. The PHY registers are clocked apart from the rest of ``clk_link``, so the
