@@ -285,10 +285,11 @@ module scu_axi_memory
                            due: cycle + axi_write_latency + axi_write_delay[aw_id]});
       end
 
-      // Stalled together, or each on its own in split runs
-      accept  = !stall();
+      // Stalled together, or each on its own in split runs, and both held
+      // low on command
+      accept  = !stall() && !axi_write_hold;
       awready <= accept;
-      wready  <= axi_split_write ? !stall() : accept;
+      wready  <= axi_split_write ? !stall() && !axi_write_hold : accept;
 
       // Write response
       if (bvalid && !bready)

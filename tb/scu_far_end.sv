@@ -299,7 +299,10 @@ module scu_far_end
     take_ack(ack);
     if (seq == SEQ_NONE)
       return;
-    if (seq == expected) begin
+    // A refusing far end drops each new word as if its buffer were full
+    if (seq == expected && far_refuse[LINK]) begin
+      far_refused[LINK]++;
+    end else if (seq == expected) begin
       expected    = seq_add(expected, 1);
       ack_pending = 1;
       far_accepted[LINK]++;
@@ -452,8 +455,9 @@ module scu_far_end
     else if (!frame_active && far_gap_percent != 0 && random_below(100) < far_gap_percent)
       hold_cycles = 1 + random_below(BEATS - 1);
 
-    // Framer: request, answer, word, acknowledge-only
-    if (!frame_active && hold_cycles == 0) begin
+    // Framer: request, answer, word, acknowledge-only. A silent far end
+    // still takes what arrives but starts no packet.
+    if (!frame_active && hold_cycles == 0 && !far_silent[LINK]) begin
       frame_drop    = 0;
       frame_corrupt = -1;
       frame_cut     = 0;

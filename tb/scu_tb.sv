@@ -816,16 +816,20 @@ module scu_tb;
   localparam int RESET_WORDS = 200;
   localparam int LONG_WORDS  = 400;
 
-  task automatic start_all_moves(int words);
-    for (int l = 0; l < LINKS; l++) begin
-      write_descriptor(l, send_region(l), words / 5, 5, 8 * words);
-      write_descriptor(LINKS + l, receive_region(l), words / 5, 5, 8 * words);
-    end
+  task automatic start_every_channel(int words);
     for (int l = 0; l < LINKS; l++) begin
       start_receive(l, LINKS + l);
       far_send(l, words);
       start_send(l, l);
     end
+  endtask
+
+  task automatic start_all_moves(int words);
+    for (int l = 0; l < LINKS; l++) begin
+      write_descriptor(l, send_region(l), words / 5, 5, 8 * words);
+      write_descriptor(LINKS + l, receive_region(l), words / 5, 5, 8 * words);
+    end
+    start_every_channel(words);
   endtask
 
   // Drop what the ended moves still owed
