@@ -87,7 +87,8 @@
       "+test=idle_rx +seed=8",
       "+test=slow_memory +seed=9",
       "+test=ordering +seed=10",
-      "+test=restart +seed=11"
+      "+test=restart +seed=11",
+      "+test=recovery +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2100,6 +2100,113 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Recovery: resets of one side
+  // ---------------------------------------------------------------------------
+
+  localparam int          COUNT_LINK    = 0;
+  localparam int          RENUMBER_LINK = 5;
+  localparam real         SHORT_RESET   = 14.0;
+  localparam real         LONG_RESET    = 400.0;
+
+  // Three words each way on one link, then idle
+  task automatic three_each_way(int link, int desc, logic [39:0] offset, string what);
+    write_descriptor(desc, send_region(link) + offset, 3, 1, 0);
+    write_descriptor(desc + 1, receive_region(link) + offset, 3, 1, 0);
+    start_receive(link, desc + 1);
+    far_send(link, 3);
+    start_send(link, desc);
+    wait_moves(channel_bit(link) | channel_bit(LINKS + link), 5.0, what);
+    check_move(link, STATUS_DONE);
+    check_move(LINKS + link, STATUS_DONE);
+    clear_irq(channel_bit(link) | channel_bit(LINKS + link));
+    wait_delivered(2.0, what);
+    wait_far_idle(12'(1) << link, 2.0, what);
+  endtask
+
+  task automatic pulse_link_reset(string what);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    link_cycles(3);
+    rst_link_n = 1'b1;
+    wait_link_up(ALL_LINKS, 20.0, what);
+  endtask
+
+  // Core and memory side together. What the moves still owed is dropped as
+  // in the core reset run, and the links get time for a second restart
+  // before LINK_UP is polled.
+  task automatic pulse_core_reset(real width, string what);
+    @(negedge clk_core);
+    #1.1;
+    rst_core_n = 1'b0;
+    ref_model.reset_core();
+    for (int l = 0; l < LINKS; l++) begin
+      expect_stale_words[l] = expect_channel_words[l];
+      expect_channel_words[l].delete();
+      expect_reads[l].delete();
+      expect_writes[l].delete();
+      receive_stream[l].delete();
+    end
+    #(width);
+    rst_core_n = 1'b1;
+    link_cycles(300);
+    wait_link_up(ALL_LINKS, 20.0, what);
+  endtask
+
+  // Packet counters and resynchronization numbers across resets of one side.
+  // Each counter event and each RESYNC write crosses between the domains, and
+  // a reset of either side must clear both ends of that crossing.
+  task automatic reset_pulses();
+    int         requests;
+    int         resyncs;
+    logic [7:0] number;
+
+    // One RESYNC write on one link, three data packets each way on another
+    u_ring.write(link_addr(RENUMBER_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 10.0, "after one RESYNC write");
+    three_each_way(COUNT_LINK, 96, 40'h5_0000, "three words each way");
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS after three words");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS after three words");
+
+    // Link side reset alone
+    requests = far_requests_seen[RENUMBER_LINK];
+    pulse_link_reset("after a link reset");
+    if (far_requests_seen[RENUMBER_LINK] == requests)
+      fail($sformatf("link %0d sent no request after a link reset", RENUMBER_LINK));
+    if (far_request_number[RENUMBER_LINK] != 8'd0)
+      fail($sformatf("link %0d resynchronized with request number %0d after a link reset, not 0",
+                     RENUMBER_LINK, far_request_number[RENUMBER_LINK]));
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS kept through a link reset");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS kept through a link reset");
+
+    // Core side reset alone
+    three_each_way(COUNT_LINK, 98, 40'h6_0000, "three more words each way");
+    pulse_core_reset(LONG_RESET, "after a core reset");
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 0, "TX_PACKETS after a core reset");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 0, "RX_PACKETS after a core reset");
+
+    // A core reset of two core cycles after one RESYNC write
+    u_ring.write(link_addr(RENUMBER_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 10.0, "after one RESYNC write");
+    number  = far_request_number[RENUMBER_LINK];
+    resyncs = far_resyncs[RENUMBER_LINK];
+    pulse_core_reset(SHORT_RESET, "after a short core reset");
+    if (far_request_number[RENUMBER_LINK] != number + 8'd1)
+      fail($sformatf("link %0d resynchronized with request number %0d after a short core reset, %s",
+                     RENUMBER_LINK, far_request_number[RENUMBER_LINK],
+                     $sformatf("not %0d: one restart expected", number + 8'd1)));
+    if (far_resyncs[RENUMBER_LINK] != resyncs + 1)
+      fail($sformatf("far end %0d restarted %0d times after a short core reset, once expected",
+                     RENUMBER_LINK, far_resyncs[RENUMBER_LINK] - resyncs));
+  endtask
+
+  task automatic test_recovery();
+    if (!$test$plusargs("watchdog_us"))
+      watchdog_us = 500.0;
+    bring_up();
+    reset_pulses();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -2129,6 +2236,7 @@ module scu_tb;
       "idle_rx":     test_idle_rx();
       "ordering":    test_ordering();
       "restart":     test_restart();
+      "recovery":    test_recovery();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2150,10 +2258,11 @@ module scu_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, whose limit a long test can raise
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    wait_us(watchdog_us);
+    while ($realtime < watchdog_us * 1000.0)
+      wait_us(1.0);
     $display("BENCH FAIL watchdog: %s still running after %0.1f us", test_name, watchdog_us);
     $finish;
   end
