@@ -2100,11 +2100,18 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Recovery: resets of one side
+  // Recovery: resets of one side and routes that wait
   // ---------------------------------------------------------------------------
 
   localparam int          COUNT_LINK    = 0;
   localparam int          RENUMBER_LINK = 5;
+  localparam int          ROUTE_RX      = 6;
+  localparam int          ROUTE_TX      = 9;
+  localparam logic [11:0] ROUTE_BESIDE  = 12'h180;
+  localparam int          REFUSED_WORDS = 120;
+  localparam int          BESIDE_WORDS  = 160;
+  localparam int          RATE_WORDS    = 300;
+  localparam logic [11:0] RATE_TX_LINKS = 12'h924;
   localparam real         SHORT_RESET   = 14.0;
   localparam real         LONG_RESET    = 400.0;
 
@@ -2199,11 +2206,197 @@ module scu_tb;
                      RENUMBER_LINK, far_resyncs[RENUMBER_LINK] - resyncs));
   endtask
 
+  // RESYNC written to a link whose far end has gone silent, so the link
+  // stays down until the far end speaks again
+  task automatic silence_and_restart(int link, string what);
+    int requests;
+    far_silent[link] = 1;
+    requests = far_requests_seen[link];
+    u_ring.write(link_addr(link, LINK_CONTROL), RESYNC_WRITE);
+    while (far_requests_seen[link] == requests)
+      link_cycles(1);
+    u_ring.read_check(REG_LINK_UP, 32'(ALL_LINKS & ~(12'(1) << link)), '1, what);
+  endtask
+
+  task automatic clear_route_count(int r);
+    u_ring.write(route_addr(r, 3), 32'h0);
+    ref_model.routes[r].forwarded = 0;
+  endtask
+
+  task automatic check_route_count(int r, string what);
+    u_ring.read_check(route_addr(r, 3), 32'(ref_model.routes[r].forwarded), '1,
+                      $sformatf("SF_COUNT of route %0d %s", r, what));
+  endtask
+
+  // Words that reach a route while its send link is down wait for the link
+  task automatic route_waits();
+    string what;
+
+    // Send link down before the route is enabled
+    silence_and_restart(ROUTE_TX, "LINK_UP with a far end silent");
+    set_route(1, 1, 0, ROUTE_RX, ROUTE_TX, 64'h0);
+    far_send(ROUTE_RX, 30);
+    wait_far_idle(12'(1) << ROUTE_RX, 5.0, "words for a route whose send link is down");
+    link_cycles(1000);
+    far_silent[ROUTE_TX] = 0;
+    wait_link_up(ALL_LINKS, 10.0, "send link of a route answered");
+    what = $sformatf("route from link %0d to link %0d, enabled while link %0d was down", ROUTE_RX,
+                     ROUTE_TX, ROUTE_TX);
+    wait_delivered(5.0, what);
+    check_route_count(1, "enabled while its send link was down");
+    expect_route_words[ROUTE_TX].delete();
+
+    // Send link restarted while the route runs
+    clear_route_count(1);
+    far_send(ROUTE_RX, 20);
+    wait_delivered(5.0, "route before its send link restarts");
+    silence_and_restart(ROUTE_TX, "LINK_UP with the send link restarted");
+    link_cycles(50);
+    far_send(ROUTE_RX, 40);
+    wait_far_idle(12'(1) << ROUTE_RX, 5.0, "words for a route whose send link restarted");
+    link_cycles(1000);
+    far_silent[ROUTE_TX] = 0;
+    wait_link_up(ALL_LINKS, 10.0, "restarted send link of a route answered");
+    what = $sformatf("route from link %0d to link %0d, words received after link %0d restarted",
+                     ROUTE_RX, ROUTE_TX, ROUTE_TX);
+    wait_delivered(5.0, what);
+    check_route_count(1, "across a restart of its send link");
+    expect_route_words[ROUTE_TX].delete();
+  endtask
+
+  // Per-link rates of the last window below 99% of line rate
+  function automatic string slow_links(logic [11:0] links, logic [11:0] receive_only);
+    string text;
+    real   rate;
+    text = "";
+    for (int l = 0; l < LINKS; l++) begin
+      if (!links[l])
+        continue;
+      rate = 100.0 * 5.0 * real'(window_freed[l]) / real'(window_end - window_start);
+      if (rate < 99.0)
+        text = {text, $sformatf(" receive %0d at %0.1f%%", l, rate)};
+      rate = 100.0 * 5.0 * real'(window_accepted[l]) / real'(window_end - window_start);
+      if (!receive_only[l] && rate < 99.0)
+        text = {text, $sformatf(" send %0d at %0.1f%%", l, rate)};
+    end
+    return text;
+  endfunction
+
+  // A route whose send link refuses every word for a while holds its words
+  // back, and the other links of its partition keep line rate
+  task automatic route_beside_refusal();
+    longint      read_beats;
+    longint      write_beats;
+    longint      core_span;
+    real         rate;
+    logic [23:0] beside;
+    int          desc;
+    beside = '0;
+    desc   = 100;
+    clear_route_count(1);
+    far_refuse[ROUTE_TX] = 1;
+    far_send(ROUTE_RX, REFUSED_WORDS);
+    link_cycles(800);
+
+    // Both far ends start together once both moves are armed
+    for (int l = 0; l < LINKS; l++) begin
+      if (ROUTE_BESIDE[l]) begin
+        beside |= channel_bit(LINKS + l);
+        write_descriptor(desc, receive_region(l) + 40'h6_0000, BESIDE_WORDS / 5, 5, 512);
+        start_receive(l, desc);
+        desc++;
+      end
+    end
+    for (int l = 0; l < LINKS; l++)
+      if (ROUTE_BESIDE[l])
+        far_send(l, BESIDE_WORDS);
+    link_cycles(100);
+    measure_window(SILENT_WINDOW, read_beats, write_beats, core_span);
+    rate = window_rate(ROUTE_BESIDE, 12'h000, ROUTE_BESIDE);
+    if (rate < 99.0)
+      fail($sformatf("receive links at %0.1f%% of line rate beside a route to link %0d, %s:%s",
+                     rate, ROUTE_TX, "whose far end refuses words",
+                     slow_links(ROUTE_BESIDE, ROUTE_BESIDE)));
+    wait_moves(beside, 3.0, "receive moves beside a route to a refusing link");
+
+    far_refuse[ROUTE_TX] = 0;
+    wait_moves(beside, 40.0, "receive moves after the refusal");
+    for (int l = 0; l < LINKS; l++)
+      if (ROUTE_BESIDE[l])
+        check_move(LINKS + l, STATUS_DONE);
+    clear_irq(beside);
+    wait_delivered(20.0, "route after its send link accepts again");
+    check_route_count(1, "after its send link accepted again");
+    set_route(1, 0, 0, ROUTE_RX, ROUTE_TX, 64'h0);
+    if (far_refused[ROUTE_TX] == 0)
+      fail($sformatf("far end %0d refused no word", ROUTE_TX));
+  endtask
+
+  // An ADD route in each partition to a link of the next, and receive moves
+  // on the other eight links, with every far end sending back to back
+  task automatic routes_at_line_rate();
+    longint      read_beats;
+    longint      write_beats;
+    longint      core_span;
+    real         rate;
+    int          resends [LINKS];
+    logic [23:0] moves;
+    string       resent;
+    moves = '0;
+    for (int p = 0; p < PARTITIONS; p++)
+      set_route(p, 1, 1, LINKS_PER_PART * p, LINKS_PER_PART * ((p + 1) % PARTITIONS) + 2,
+                64'h3ff0_0000_0000_0000);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l % LINKS_PER_PART != 0) begin
+        moves |= channel_bit(LINKS + l);
+        write_descriptor(112 + l, receive_region(l) + 40'h7_0000, RATE_WORDS / 5, 5, 4096);
+        start_receive(l, 112 + l);
+      end
+    end
+
+    // Every far end starts in the same link cycle
+    for (int l = 0; l < LINKS; l++) begin
+      resends[l] = far_resends[l];
+      if (l % LINKS_PER_PART == 0)
+        for (int i = 0; i < RATE_WORDS; i++)
+          far_send_value(l, {2'b01, 9'(random32()), 21'(random32()), random32()});
+      else
+        far_send(l, RATE_WORDS);
+    end
+
+    link_cycles(300);
+    measure_window(WINDOW_CYCLES, read_beats, write_beats, core_span);
+    rate = window_rate(ALL_LINKS, 12'h000, ~RATE_TX_LINKS);
+    if (rate < 99.0)
+      fail($sformatf("links at %0.1f%% of line rate beside an ADD route in each partition:%s", rate,
+                     slow_links(ALL_LINKS, ~RATE_TX_LINKS)));
+
+    wait_moves(moves, 40.0, "receive moves beside four ADD routes");
+    for (int l = 0; l < LINKS; l++)
+      if (moves[LINKS + l])
+        check_move(LINKS + l, STATUS_DONE);
+    clear_irq(moves);
+    wait_delivered(20.0, "four ADD routes");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_route_count(p, "beside three other ADD routes");
+      set_route(p, 0, 1, LINKS_PER_PART * p, LINKS_PER_PART * ((p + 1) % PARTITIONS) + 2, 64'h0);
+    end
+    resent = "";
+    for (int l = 0; l < LINKS; l++)
+      if (far_resends[l] != resends[l])
+        resent = {resent, $sformatf(" %0d (%0d times)", l, far_resends[l] - resends[l])};
+    if (resent != "")
+      fail($sformatf("far ends resent beside four ADD routes, with no error injected:%s", resent));
+  endtask
+
   task automatic test_recovery();
     if (!$test$plusargs("watchdog_us"))
       watchdog_us = 500.0;
     bring_up();
     reset_pulses();
+    route_waits();
+    route_beside_refusal();
+    routes_at_line_rate();
   endtask
 
   // ---------------------------------------------------------------------------
