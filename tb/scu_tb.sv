@@ -2100,7 +2100,7 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Recovery: resets of one side and routes that wait
+  // Recovery: resets of one side, routes that wait, words kept over a restart
   // ---------------------------------------------------------------------------
 
   localparam int          COUNT_LINK    = 0;
@@ -2112,6 +2112,8 @@ module scu_tb;
   localparam int          BESIDE_WORDS  = 160;
   localparam int          RATE_WORDS    = 300;
   localparam logic [11:0] RATE_TX_LINKS = 12'h924;
+  localparam int          HELD_LINK     = 3;
+  localparam int          STALE_LINK    = 4;
   localparam real         SHORT_RESET   = 14.0;
   localparam real         LONG_RESET    = 400.0;
 
@@ -2389,6 +2391,70 @@ module scu_tb;
       fail($sformatf("far ends resent beside four ADD routes, with no error injected:%s", resent));
   endtask
 
+  // Link x restarts while its transfer waits in the write FIFO lane behind a
+  // write of link a that memory holds back. The next move of x must start
+  // with the first word received after the restart.
+  task automatic stale_word_after_restart();
+    int          held_first;
+    int          stale_first;
+    int          first;
+    int          final_desc;
+    bit          stale;
+    logic [63:0] word;
+    word_slot_t  slots [$];
+    write_descriptor(102, receive_region(HELD_LINK) + 40'h8_0000, 8, 1, 0);
+    write_descriptor(103, receive_region(STALE_LINK) + 40'h8_0000, 8, 1, 0);
+    write_descriptor(104, receive_region(STALE_LINK) + 40'h9_0000, 8, 1, 0);
+
+    axi_write_hold = 1;
+    held_first     = far_word_count[HELD_LINK];
+    start_receive(HELD_LINK, 102);
+    start_receive(STALE_LINK, 103);
+    far_send(HELD_LINK, 8);
+    wait_far_idle(12'(1) << HELD_LINK, 2.0, "words behind a held write");
+    stale_first = far_word_count[STALE_LINK];
+    far_send(STALE_LINK, 2);
+    wait_far_idle(12'(1) << STALE_LINK, 2.0, "words behind a held write");
+    link_cycles(60);
+
+    // Far-end restart while the write is held
+    far_resync_command[STALE_LINK] = 1;
+    wait_moves(channel_bit(LINKS + STALE_LINK), 5.0, "receive move ended by a far-end restart");
+    check_move(LINKS + STALE_LINK, STATUS_LINK_RESET, 0);
+    forget_link(STALE_LINK);
+    clear_irq(channel_bit(LINKS + STALE_LINK));
+    wait_link_up(ALL_LINKS, 5.0, "after a far-end restart with a write held");
+    axi_write_hold = 0;
+    wait_moves(channel_bit(LINKS + HELD_LINK), 5.0, "receive move behind a held write");
+    check_move(LINKS + HELD_LINK, STATUS_DONE);
+    check_landed(HELD_LINK, 102, held_first);
+    clear_irq(channel_bit(LINKS + HELD_LINK));
+
+    // Next move of the restarted link
+    first = far_word_count[STALE_LINK];
+    start_receive(STALE_LINK, 104);
+    far_send(STALE_LINK, 8);
+    wait_moves(channel_bit(LINKS + STALE_LINK), 5.0, "receive move after a far-end restart");
+    check_move(LINKS + STALE_LINK, STATUS_DONE);
+    clear_irq(channel_bit(LINKS + STALE_LINK));
+    ref_model.move_slots(104, slots, final_desc);
+    foreach (slots[i]) begin
+      word  = memory_read(slots[i].addr);
+      stale = 0;
+      for (int k = stale_first; k < first; k++)
+        stale |= (word == far_word(STALE_LINK, k));
+      if (stale) begin
+        fail($sformatf("receive move of link %0d holds %h at %h, a word received before %s",
+                       STALE_LINK, word, slots[i].addr, "the link restarted"));
+        break;
+      end
+    end
+
+    // A restart discards any word left in the holding register
+    u_ring.write(link_addr(STALE_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 5.0, "after RESYNC of a link with no move");
+  endtask
+
   task automatic test_recovery();
     if (!$test$plusargs("watchdog_us"))
       watchdog_us = 500.0;
@@ -2397,6 +2463,7 @@ module scu_tb;
     route_waits();
     route_beside_refusal();
     routes_at_line_rate();
+    stale_word_after_restart();
   endtask
 
   // ---------------------------------------------------------------------------
