@@ -2116,6 +2116,7 @@ module scu_tb;
   localparam int          STALE_LINK    = 4;
   localparam real         SHORT_RESET   = 14.0;
   localparam real         LONG_RESET    = 400.0;
+  localparam real         STREAM_RESETS [4] = '{7.0, 200.0, 215.0, 230.0};
 
   // Three words each way on one link, then idle
   task automatic three_each_way(int link, int desc, logic [39:0] offset, string what);
@@ -2455,6 +2456,31 @@ module scu_tb;
     wait_link_up(ALL_LINKS, 5.0, "after RESYNC of a link with no move");
   endtask
 
+  // Core resets of 7 to 230 ns with every link streaming. Each width
+  // releases the reset while counter events of the restart still cross, and
+  // the assertion of the pulse crossings checks them. The start moves by a
+  // fraction of a core cycle from one pulse to the next, so that each release
+  // meets another clock phase. Descriptors are kept through a core reset, so
+  // only the channels are started again.
+  task automatic short_core_resets_in_traffic();
+    int resyncs [LINKS];
+    foreach (STREAM_RESETS[k]) begin
+      if (k == 0)
+        start_all_moves(RESET_WORDS);
+      else
+        start_every_channel(RESET_WORDS);
+      wait_us(1.5 + 0.0113 * k);
+      for (int l = 0; l < LINKS; l++)
+        resyncs[l] = far_resyncs[l];
+      $display("scu_tb: %0.1f ns core reset with every link streaming", STREAM_RESETS[k]);
+      pulse_core_reset(STREAM_RESETS[k], "after a short core reset in mid-traffic");
+      for (int l = 0; l < LINKS; l++)
+        if (far_resyncs[l] != resyncs[l] + 1)
+          fail($sformatf("far end %0d restarted %0d times after a %0.1f ns core reset, once expected",
+                         l, far_resyncs[l] - resyncs[l], STREAM_RESETS[k]));
+    end
+  endtask
+
   task automatic test_recovery();
     if (!$test$plusargs("watchdog_us"))
       watchdog_us = 500.0;
@@ -2464,6 +2490,7 @@ module scu_tb;
     route_beside_refusal();
     routes_at_line_rate();
     stale_word_after_restart();
+    short_core_resets_in_traffic();
   endtask
 
   // ---------------------------------------------------------------------------
