@@ -816,16 +816,20 @@ module scu_tb;
   localparam int RESET_WORDS = 200;
   localparam int LONG_WORDS  = 400;
 
-  task automatic start_all_moves(int words);
-    for (int l = 0; l < LINKS; l++) begin
-      write_descriptor(l, send_region(l), words / 5, 5, 8 * words);
-      write_descriptor(LINKS + l, receive_region(l), words / 5, 5, 8 * words);
-    end
+  task automatic start_every_channel(int words);
     for (int l = 0; l < LINKS; l++) begin
       start_receive(l, LINKS + l);
       far_send(l, words);
       start_send(l, l);
     end
+  endtask
+
+  task automatic start_all_moves(int words);
+    for (int l = 0; l < LINKS; l++) begin
+      write_descriptor(l, send_region(l), words / 5, 5, 8 * words);
+      write_descriptor(LINKS + l, receive_region(l), words / 5, 5, 8 * words);
+    end
+    start_every_channel(words);
   endtask
 
   // Drop what the ended moves still owed
@@ -2096,6 +2100,400 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Recovery: resets of one side, routes that wait, words kept over a restart
+  // ---------------------------------------------------------------------------
+
+  localparam int          COUNT_LINK    = 0;
+  localparam int          RENUMBER_LINK = 5;
+  localparam int          ROUTE_RX      = 6;
+  localparam int          ROUTE_TX      = 9;
+  localparam logic [11:0] ROUTE_BESIDE  = 12'h180;
+  localparam int          REFUSED_WORDS = 120;
+  localparam int          BESIDE_WORDS  = 160;
+  localparam int          RATE_WORDS    = 300;
+  localparam logic [11:0] RATE_TX_LINKS = 12'h924;
+  localparam int          HELD_LINK     = 3;
+  localparam int          STALE_LINK    = 4;
+  localparam real         SHORT_RESET   = 14.0;
+  localparam real         LONG_RESET    = 400.0;
+  localparam real         STREAM_RESETS [4] = '{7.0, 200.0, 215.0, 230.0};
+
+  // Three words each way on one link, then idle
+  task automatic three_each_way(int link, int desc, logic [39:0] offset, string what);
+    write_descriptor(desc, send_region(link) + offset, 3, 1, 0);
+    write_descriptor(desc + 1, receive_region(link) + offset, 3, 1, 0);
+    start_receive(link, desc + 1);
+    far_send(link, 3);
+    start_send(link, desc);
+    wait_moves(channel_bit(link) | channel_bit(LINKS + link), 5.0, what);
+    check_move(link, STATUS_DONE);
+    check_move(LINKS + link, STATUS_DONE);
+    clear_irq(channel_bit(link) | channel_bit(LINKS + link));
+    wait_delivered(2.0, what);
+    wait_far_idle(12'(1) << link, 2.0, what);
+  endtask
+
+  task automatic pulse_link_reset(string what);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    link_cycles(3);
+    rst_link_n = 1'b1;
+    wait_link_up(ALL_LINKS, 20.0, what);
+  endtask
+
+  // Core and memory side together. What the moves still owed is dropped as
+  // in the core reset run, and the links get time for a second restart
+  // before LINK_UP is polled.
+  task automatic pulse_core_reset(real width, string what);
+    @(negedge clk_core);
+    #1.1;
+    rst_core_n = 1'b0;
+    ref_model.reset_core();
+    for (int l = 0; l < LINKS; l++) begin
+      expect_stale_words[l] = expect_channel_words[l];
+      expect_channel_words[l].delete();
+      expect_reads[l].delete();
+      expect_writes[l].delete();
+      receive_stream[l].delete();
+    end
+    #(width);
+    rst_core_n = 1'b1;
+    link_cycles(300);
+    wait_link_up(ALL_LINKS, 20.0, what);
+  endtask
+
+  // Packet counters and resynchronization numbers across resets of one side.
+  // Each counter event and each RESYNC write crosses between the domains, and
+  // a reset of either side must clear both ends of that crossing.
+  task automatic reset_pulses();
+    int         requests;
+    int         resyncs;
+    logic [7:0] number;
+
+    // One RESYNC write on one link, three data packets each way on another
+    u_ring.write(link_addr(RENUMBER_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 10.0, "after one RESYNC write");
+    three_each_way(COUNT_LINK, 96, 40'h5_0000, "three words each way");
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS after three words");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS after three words");
+
+    // Link side reset alone
+    requests = far_requests_seen[RENUMBER_LINK];
+    pulse_link_reset("after a link reset");
+    if (far_requests_seen[RENUMBER_LINK] == requests)
+      fail($sformatf("link %0d sent no request after a link reset", RENUMBER_LINK));
+    if (far_request_number[RENUMBER_LINK] != 8'd0)
+      fail($sformatf("link %0d resynchronized with request number %0d after a link reset, not 0",
+                     RENUMBER_LINK, far_request_number[RENUMBER_LINK]));
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS kept through a link reset");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS kept through a link reset");
+
+    // Core side reset alone
+    three_each_way(COUNT_LINK, 98, 40'h6_0000, "three more words each way");
+    pulse_core_reset(LONG_RESET, "after a core reset");
+    check_counter(COUNT_LINK, LINK_TX_PACKETS, 0, "TX_PACKETS after a core reset");
+    check_counter(COUNT_LINK, LINK_RX_PACKETS, 0, "RX_PACKETS after a core reset");
+
+    // A core reset of two core cycles after one RESYNC write
+    u_ring.write(link_addr(RENUMBER_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 10.0, "after one RESYNC write");
+    number  = far_request_number[RENUMBER_LINK];
+    resyncs = far_resyncs[RENUMBER_LINK];
+    pulse_core_reset(SHORT_RESET, "after a short core reset");
+    if (far_request_number[RENUMBER_LINK] != number + 8'd1)
+      fail($sformatf("link %0d resynchronized with request number %0d after a short core reset, %s",
+                     RENUMBER_LINK, far_request_number[RENUMBER_LINK],
+                     $sformatf("not %0d: one restart expected", number + 8'd1)));
+    if (far_resyncs[RENUMBER_LINK] != resyncs + 1)
+      fail($sformatf("far end %0d restarted %0d times after a short core reset, once expected",
+                     RENUMBER_LINK, far_resyncs[RENUMBER_LINK] - resyncs));
+  endtask
+
+  // RESYNC written to a link whose far end has gone silent, so the link
+  // stays down until the far end speaks again
+  task automatic silence_and_restart(int link, string what);
+    int requests;
+    far_silent[link] = 1;
+    requests = far_requests_seen[link];
+    u_ring.write(link_addr(link, LINK_CONTROL), RESYNC_WRITE);
+    while (far_requests_seen[link] == requests)
+      link_cycles(1);
+    u_ring.read_check(REG_LINK_UP, 32'(ALL_LINKS & ~(12'(1) << link)), '1, what);
+  endtask
+
+  task automatic clear_route_count(int r);
+    u_ring.write(route_addr(r, 3), 32'h0);
+    ref_model.routes[r].forwarded = 0;
+  endtask
+
+  task automatic check_route_count(int r, string what);
+    u_ring.read_check(route_addr(r, 3), 32'(ref_model.routes[r].forwarded), '1,
+                      $sformatf("SF_COUNT of route %0d %s", r, what));
+  endtask
+
+  // Words that reach a route while its send link is down wait for the link
+  task automatic route_waits();
+    string what;
+
+    // Send link down before the route is enabled
+    silence_and_restart(ROUTE_TX, "LINK_UP with a far end silent");
+    set_route(1, 1, 0, ROUTE_RX, ROUTE_TX, 64'h0);
+    far_send(ROUTE_RX, 30);
+    wait_far_idle(12'(1) << ROUTE_RX, 5.0, "words for a route whose send link is down");
+    link_cycles(1000);
+    far_silent[ROUTE_TX] = 0;
+    wait_link_up(ALL_LINKS, 10.0, "send link of a route answered");
+    what = $sformatf("route from link %0d to link %0d, enabled while link %0d was down", ROUTE_RX,
+                     ROUTE_TX, ROUTE_TX);
+    wait_delivered(5.0, what);
+    check_route_count(1, "enabled while its send link was down");
+    expect_route_words[ROUTE_TX].delete();
+
+    // Send link restarted while the route runs
+    clear_route_count(1);
+    far_send(ROUTE_RX, 20);
+    wait_delivered(5.0, "route before its send link restarts");
+    silence_and_restart(ROUTE_TX, "LINK_UP with the send link restarted");
+    link_cycles(50);
+    far_send(ROUTE_RX, 40);
+    wait_far_idle(12'(1) << ROUTE_RX, 5.0, "words for a route whose send link restarted");
+    link_cycles(1000);
+    far_silent[ROUTE_TX] = 0;
+    wait_link_up(ALL_LINKS, 10.0, "restarted send link of a route answered");
+    what = $sformatf("route from link %0d to link %0d, words received after link %0d restarted",
+                     ROUTE_RX, ROUTE_TX, ROUTE_TX);
+    wait_delivered(5.0, what);
+    check_route_count(1, "across a restart of its send link");
+    expect_route_words[ROUTE_TX].delete();
+  endtask
+
+  // Per-link rates of the last window below 99% of line rate
+  function automatic string slow_links(logic [11:0] links, logic [11:0] receive_only);
+    string text;
+    real   rate;
+    text = "";
+    for (int l = 0; l < LINKS; l++) begin
+      if (!links[l])
+        continue;
+      rate = 100.0 * 5.0 * real'(window_freed[l]) / real'(window_end - window_start);
+      if (rate < 99.0)
+        text = {text, $sformatf(" receive %0d at %0.1f%%", l, rate)};
+      rate = 100.0 * 5.0 * real'(window_accepted[l]) / real'(window_end - window_start);
+      if (!receive_only[l] && rate < 99.0)
+        text = {text, $sformatf(" send %0d at %0.1f%%", l, rate)};
+    end
+    return text;
+  endfunction
+
+  // A route whose send link refuses every word for a while holds its words
+  // back, and the other links of its partition keep line rate
+  task automatic route_beside_refusal();
+    longint      read_beats;
+    longint      write_beats;
+    longint      core_span;
+    real         rate;
+    logic [23:0] beside;
+    int          desc;
+    beside = '0;
+    desc   = 100;
+    clear_route_count(1);
+    far_refuse[ROUTE_TX] = 1;
+    far_send(ROUTE_RX, REFUSED_WORDS);
+    link_cycles(800);
+
+    // Both far ends start together once both moves are armed
+    for (int l = 0; l < LINKS; l++) begin
+      if (ROUTE_BESIDE[l]) begin
+        beside |= channel_bit(LINKS + l);
+        write_descriptor(desc, receive_region(l) + 40'h6_0000, BESIDE_WORDS / 5, 5, 512);
+        start_receive(l, desc);
+        desc++;
+      end
+    end
+    for (int l = 0; l < LINKS; l++)
+      if (ROUTE_BESIDE[l])
+        far_send(l, BESIDE_WORDS);
+    link_cycles(100);
+    measure_window(SILENT_WINDOW, read_beats, write_beats, core_span);
+    rate = window_rate(ROUTE_BESIDE, 12'h000, ROUTE_BESIDE);
+    if (rate < 99.0)
+      fail($sformatf("receive links at %0.1f%% of line rate beside a route to link %0d, %s:%s",
+                     rate, ROUTE_TX, "whose far end refuses words",
+                     slow_links(ROUTE_BESIDE, ROUTE_BESIDE)));
+    wait_moves(beside, 3.0, "receive moves beside a route to a refusing link");
+
+    far_refuse[ROUTE_TX] = 0;
+    wait_moves(beside, 40.0, "receive moves after the refusal");
+    for (int l = 0; l < LINKS; l++)
+      if (ROUTE_BESIDE[l])
+        check_move(LINKS + l, STATUS_DONE);
+    clear_irq(beside);
+    wait_delivered(20.0, "route after its send link accepts again");
+    check_route_count(1, "after its send link accepted again");
+    set_route(1, 0, 0, ROUTE_RX, ROUTE_TX, 64'h0);
+    if (far_refused[ROUTE_TX] == 0)
+      fail($sformatf("far end %0d refused no word", ROUTE_TX));
+  endtask
+
+  // An ADD route in each partition to a link of the next, and receive moves
+  // on the other eight links, with every far end sending back to back
+  task automatic routes_at_line_rate();
+    longint      read_beats;
+    longint      write_beats;
+    longint      core_span;
+    real         rate;
+    int          resends [LINKS];
+    logic [23:0] moves;
+    string       resent;
+    moves = '0;
+    for (int p = 0; p < PARTITIONS; p++)
+      set_route(p, 1, 1, LINKS_PER_PART * p, LINKS_PER_PART * ((p + 1) % PARTITIONS) + 2,
+                64'h3ff0_0000_0000_0000);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l % LINKS_PER_PART != 0) begin
+        moves |= channel_bit(LINKS + l);
+        write_descriptor(112 + l, receive_region(l) + 40'h7_0000, RATE_WORDS / 5, 5, 4096);
+        start_receive(l, 112 + l);
+      end
+    end
+
+    // Every far end starts in the same link cycle
+    for (int l = 0; l < LINKS; l++) begin
+      resends[l] = far_resends[l];
+      if (l % LINKS_PER_PART == 0)
+        for (int i = 0; i < RATE_WORDS; i++)
+          far_send_value(l, {2'b01, 9'(random32()), 21'(random32()), random32()});
+      else
+        far_send(l, RATE_WORDS);
+    end
+
+    link_cycles(300);
+    measure_window(WINDOW_CYCLES, read_beats, write_beats, core_span);
+    rate = window_rate(ALL_LINKS, 12'h000, ~RATE_TX_LINKS);
+    if (rate < 99.0)
+      fail($sformatf("links at %0.1f%% of line rate beside an ADD route in each partition:%s", rate,
+                     slow_links(ALL_LINKS, ~RATE_TX_LINKS)));
+
+    wait_moves(moves, 40.0, "receive moves beside four ADD routes");
+    for (int l = 0; l < LINKS; l++)
+      if (moves[LINKS + l])
+        check_move(LINKS + l, STATUS_DONE);
+    clear_irq(moves);
+    wait_delivered(20.0, "four ADD routes");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_route_count(p, "beside three other ADD routes");
+      set_route(p, 0, 1, LINKS_PER_PART * p, LINKS_PER_PART * ((p + 1) % PARTITIONS) + 2, 64'h0);
+    end
+    resent = "";
+    for (int l = 0; l < LINKS; l++)
+      if (far_resends[l] != resends[l])
+        resent = {resent, $sformatf(" %0d (%0d times)", l, far_resends[l] - resends[l])};
+    if (resent != "")
+      fail($sformatf("far ends resent beside four ADD routes, with no error injected:%s", resent));
+  endtask
+
+  // Link x restarts while its transfer waits in the write FIFO lane behind a
+  // write of link a that memory holds back. The next move of x must start
+  // with the first word received after the restart.
+  task automatic stale_word_after_restart();
+    int          held_first;
+    int          stale_first;
+    int          first;
+    int          final_desc;
+    bit          stale;
+    logic [63:0] word;
+    word_slot_t  slots [$];
+    write_descriptor(102, receive_region(HELD_LINK) + 40'h8_0000, 8, 1, 0);
+    write_descriptor(103, receive_region(STALE_LINK) + 40'h8_0000, 8, 1, 0);
+    write_descriptor(104, receive_region(STALE_LINK) + 40'h9_0000, 8, 1, 0);
+
+    axi_write_hold = 1;
+    held_first     = far_word_count[HELD_LINK];
+    start_receive(HELD_LINK, 102);
+    start_receive(STALE_LINK, 103);
+    far_send(HELD_LINK, 8);
+    wait_far_idle(12'(1) << HELD_LINK, 2.0, "words behind a held write");
+    stale_first = far_word_count[STALE_LINK];
+    far_send(STALE_LINK, 2);
+    wait_far_idle(12'(1) << STALE_LINK, 2.0, "words behind a held write");
+    link_cycles(60);
+
+    // Far-end restart while the write is held
+    far_resync_command[STALE_LINK] = 1;
+    wait_moves(channel_bit(LINKS + STALE_LINK), 5.0, "receive move ended by a far-end restart");
+    check_move(LINKS + STALE_LINK, STATUS_LINK_RESET, 0);
+    forget_link(STALE_LINK);
+    clear_irq(channel_bit(LINKS + STALE_LINK));
+    wait_link_up(ALL_LINKS, 5.0, "after a far-end restart with a write held");
+    axi_write_hold = 0;
+    wait_moves(channel_bit(LINKS + HELD_LINK), 5.0, "receive move behind a held write");
+    check_move(LINKS + HELD_LINK, STATUS_DONE);
+    check_landed(HELD_LINK, 102, held_first);
+    clear_irq(channel_bit(LINKS + HELD_LINK));
+
+    // Next move of the restarted link
+    first = far_word_count[STALE_LINK];
+    start_receive(STALE_LINK, 104);
+    far_send(STALE_LINK, 8);
+    wait_moves(channel_bit(LINKS + STALE_LINK), 5.0, "receive move after a far-end restart");
+    check_move(LINKS + STALE_LINK, STATUS_DONE);
+    clear_irq(channel_bit(LINKS + STALE_LINK));
+    ref_model.move_slots(104, slots, final_desc);
+    foreach (slots[i]) begin
+      word  = memory_read(slots[i].addr);
+      stale = 0;
+      for (int k = stale_first; k < first; k++)
+        stale |= (word == far_word(STALE_LINK, k));
+      if (stale) begin
+        fail($sformatf("receive move of link %0d holds %h at %h, a word received before %s",
+                       STALE_LINK, word, slots[i].addr, "the link restarted"));
+        break;
+      end
+    end
+
+    // A restart discards any word left in the holding register
+    u_ring.write(link_addr(STALE_LINK, LINK_CONTROL), RESYNC_WRITE);
+    wait_link_up(ALL_LINKS, 5.0, "after RESYNC of a link with no move");
+  endtask
+
+  // Core resets of 7 to 230 ns with every link streaming. Each width
+  // releases the reset while counter events of the restart still cross, and
+  // the assertion of the pulse crossings checks them. The start moves by a
+  // fraction of a core cycle from one pulse to the next, so that each release
+  // meets another clock phase. Descriptors are kept through a core reset, so
+  // only the channels are started again.
+  task automatic short_core_resets_in_traffic();
+    int resyncs [LINKS];
+    foreach (STREAM_RESETS[k]) begin
+      if (k == 0)
+        start_all_moves(RESET_WORDS);
+      else
+        start_every_channel(RESET_WORDS);
+      wait_us(1.5 + 0.0113 * k);
+      for (int l = 0; l < LINKS; l++)
+        resyncs[l] = far_resyncs[l];
+      $display("scu_tb: %0.1f ns core reset with every link streaming", STREAM_RESETS[k]);
+      pulse_core_reset(STREAM_RESETS[k], "after a short core reset in mid-traffic");
+      for (int l = 0; l < LINKS; l++)
+        if (far_resyncs[l] != resyncs[l] + 1)
+          fail($sformatf("far end %0d restarted %0d times after a %0.1f ns core reset, once expected",
+                         l, far_resyncs[l] - resyncs[l], STREAM_RESETS[k]));
+    end
+  endtask
+
+  task automatic test_recovery();
+    if (!$test$plusargs("watchdog_us"))
+      watchdog_us = 500.0;
+    bring_up();
+    reset_pulses();
+    route_waits();
+    route_beside_refusal();
+    routes_at_line_rate();
+    stale_word_after_restart();
+    short_core_resets_in_traffic();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -2125,6 +2523,7 @@ module scu_tb;
       "idle_rx":     test_idle_rx();
       "ordering":    test_ordering();
       "restart":     test_restart();
+      "recovery":    test_recovery();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2146,10 +2545,11 @@ module scu_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, whose limit a long test can raise
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    wait_us(watchdog_us);
+    while ($realtime < watchdog_us * 1000.0)
+      wait_us(1.0);
     $display("BENCH FAIL watchdog: %s still running after %0.1f us", test_name, watchdog_us);
     $finish;
   end
