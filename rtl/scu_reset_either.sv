@@ -42,7 +42,7 @@ module scu_reset_either (
 
   scu_sync u_sees_other (
     .clk   (clk),
-    .rst_n (own_rst_n | other_rst_n),
+    .rst_n (1'b1),
     .d     (other_reset_n),
     .q     (sees_other_n)
   );

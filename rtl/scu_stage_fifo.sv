@@ -40,7 +40,6 @@ module scu_stage_fifo #(
     end
   endfunction
 
-  logic             both_rst_n;
   logic             wr_reset_n;
   logic             rd_reset_n;
   logic             wr_pending;
@@ -92,10 +91,6 @@ module scu_stage_fifo #(
     .pending       (rd_pending)
   );
 
-  // Pointers are cleared at once only while both raw resets are asserted,
-  // as at power-on
-  assign both_rst_n = wr_rst_n | rd_rst_n;
-
   assign wr_ready = wr_reset_n;
   assign rd_ready = rd_reset_n;
 
@@ -114,10 +109,8 @@ module scu_stage_fifo #(
   assign wr_full = wr_reset_n & (wr_pointer_q == ~rd_pointer_sync);
 
   // Write pointer
-  always_ff @(posedge wr_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      wr_pointer_q <= '0;
-    end else if (wr_clear) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
       wr_pointer_q <= '0;
     end else if (wr_reset_n && wr_push) begin
       wr_pointer_q <= johnson_next(wr_pointer_q);
@@ -179,10 +172,8 @@ module scu_stage_fifo #(
   assign rd_valid = rd_reset_n & (rd_pointer_q != wr_pointer_sync);
 
   // Read pointer
-  always_ff @(posedge rd_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      rd_pointer_q <= '0;
-    end else if (rd_clear) begin
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
       rd_pointer_q <= '0;
     end else if (rd_reset_n && rd_pop) begin
       rd_pointer_q <= johnson_next(rd_pointer_q);
