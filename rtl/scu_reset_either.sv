@@ -47,12 +47,8 @@ module scu_reset_either (
     .q     (sees_other_n)
   );
 
-  always_ff @(posedge clk or negedge own_rst_n) begin
-    if (!own_rst_n) begin
-      cleared_q <= 1'b0;
-    end else begin
-      cleared_q <= ~applied & (cleared_q | ~sees_other_n);
-    end
+  always_ff @(posedge clk) begin
+    cleared_q <= ~applied & (cleared_q | ~sees_other_n);
   end
 
   assign clear   = ~applied & ~sees_other_n;

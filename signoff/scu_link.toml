@@ -63,17 +63,59 @@ reason = "link reset port, asserted asynchronously and released through its sync
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["g_link[*].u_recv_fifo.u_rd_reset.u_sync.q", "g_link[*].u_recv_fifo.u_rd_reset.u_sync.stage1_q",
-          "g_link[*].u_recv_fifo.u_wr_reset.u_sync.q", "g_link[*].u_recv_fifo.u_wr_reset.u_sync.stage1_q",
-          "u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1_q"]
+to     = ["u_core_reset.u_sync.q", "u_core_reset.u_sync.stage1_q",
+          "g_link[*].u_recv_fifo.u_rd_reset.u_catch.q", "g_link[*].u_recv_fifo.u_rd_reset.u_catch.stage1_q",
+          "g_link[*].u_recv_fifo.u_rd_reset.u_apply.q", "g_link[*].u_recv_fifo.u_rd_reset.u_apply.stage1_q",
+          "g_link[*].u_recv_fifo.u_wr_reset.u_catch.q", "g_link[*].u_recv_fifo.u_wr_reset.u_catch.stage1_q",
+          "g_link[*].u_send_fifo.u_wr_reset.u_catch.q", "g_link[*].u_send_fifo.u_wr_reset.u_catch.stage1_q",
+          "g_link[*].u_send_fifo.u_wr_reset.u_apply.q", "g_link[*].u_send_fifo.u_wr_reset.u_apply.stage1_q",
+          "g_link[*].u_send_fifo.u_rd_reset.u_catch.q", "g_link[*].u_send_fifo.u_rd_reset.u_catch.stage1_q"]
 modes  = ["func"]
-reason = "core reset port, and its share of each staging FIFO's combined reset, released through the synchronizers of each side"
+reason = "core reset port into its synchronizer and into each staging FIFO's reset synchronizers: the core side's own reset is applied at once and released on clk_core, and the link side catches it and applies it at a clk_link edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["g_link[*].u_lane.fifo_hold", "u_link_reset.u_sync.q"]
+to     = ["g_link[*].u_recv_fifo.u_rd_reset.u_catch.q", "g_link[*].u_recv_fifo.u_rd_reset.u_catch.stage1_q",
+          "g_link[*].u_send_fifo.u_wr_reset.u_catch.q", "g_link[*].u_send_fifo.u_wr_reset.u_catch.stage1_q",
+          "u_regs.u_core_either.u_catch.q", "u_regs.u_core_either.u_catch.stage1_q"]
 modes  = ["func"]
-reason = "the link side's share of each staging FIFO's combined reset, released through the core side's synchronizers"
+reason = "a link-side reset of a staging FIFO or of the counter crossings is caught by the core side's catch synchronizer and applied to the core side's registers at its second or third clk_core edge, so none of them changes between edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_sync.q"]
+to     = ["u_regs.u_link_either.u_catch.q", "u_regs.u_link_either.u_catch.stage1_q"]
+modes  = ["func"]
+reason = "the core reset of the counter and resynchronize crossings, caught by the link side's catch synchronizer and applied at a clk_link edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["g_link[*].u_recv_fifo.u_rd_reset.u_apply.q", "g_link[*].u_recv_fifo.u_rd_reset.cleared_q",
+          "g_link[*].u_recv_fifo.u_wr_reset.u_apply.q", "g_link[*].u_recv_fifo.u_wr_reset.cleared_q",
+          "g_link[*].u_send_fifo.u_rd_reset.u_apply.q", "g_link[*].u_send_fifo.u_rd_reset.cleared_q",
+          "g_link[*].u_send_fifo.u_wr_reset.u_apply.q", "g_link[*].u_send_fifo.u_wr_reset.cleared_q",
+          "u_regs.u_core_either.u_apply.q", "u_regs.u_core_either.cleared_q",
+          "u_regs.u_link_either.u_apply.q", "u_regs.u_link_either.cleared_q"]
+to     = ["g_link[*].u_recv_fifo.u_rd_reset.u_catch.q", "g_link[*].u_recv_fifo.u_rd_reset.u_catch.stage1_q",
+          "g_link[*].u_recv_fifo.u_wr_reset.u_catch.q", "g_link[*].u_recv_fifo.u_wr_reset.u_catch.stage1_q",
+          "g_link[*].u_send_fifo.u_rd_reset.u_catch.q", "g_link[*].u_send_fifo.u_rd_reset.u_catch.stage1_q",
+          "g_link[*].u_send_fifo.u_wr_reset.u_catch.q", "g_link[*].u_send_fifo.u_wr_reset.u_catch.stage1_q",
+          "u_regs.u_core_either.u_catch.q", "u_regs.u_core_either.u_catch.stage1_q",
+          "u_regs.u_link_either.u_catch.q", "u_regs.u_link_either.u_catch.stage1_q"]
+modes  = ["func"]
+reason = "a side in reset that has not yet cleared its crossing state holds the other side's catch synchronizer in reset, so that the other side is released only after that clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_recv_fifo.u_rd_reset.u_apply.q", "g_link[*].u_recv_fifo.u_wr_reset.u_apply.q",
+          "g_link[*].u_send_fifo.u_rd_reset.u_apply.q", "g_link[*].u_send_fifo.u_wr_reset.u_apply.q",
+          "u_regs.u_core_either.u_apply.q", "u_regs.u_link_either.u_apply.q"]
+to     = ["g_link[*].u_recv_fifo.u_rd_reset.u_sees_other.stage1_q", "g_link[*].u_recv_fifo.u_wr_reset.u_sees_other.stage1_q",
+          "g_link[*].u_send_fifo.u_rd_reset.u_sees_other.stage1_q", "g_link[*].u_send_fifo.u_wr_reset.u_sees_other.stage1_q",
+          "u_regs.u_core_either.u_sees_other.stage1_q", "u_regs.u_link_either.u_sees_other.stage1_q"]
+modes  = ["func"]
+reason = "each side's applied reset, seen by the other side through a two-flop synchronizer before that side clears its pointer or toggle"
 
 [[crossing]]
 scheme = "qualified"
