@@ -33,8 +33,8 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/scu.toml --only lock,design,bench,mutants -j 6 --out build/ci/bench-scu
-	signoff run signoff/scu_link.toml --only lock,design,bench,mutants -j 6 --out build/ci/bench-scu_link
+	signoff run signoff/scu.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/bench-scu
+	signoff run signoff/scu_link.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/bench-scu_link
 
 early: place-scu_link synth-scu
 	signoff run signoff/scu_link.toml --early build/scu_link/4_place.odb --out build/ci/early-scu_link

@@ -137,10 +137,19 @@ directly. The effect of a reset of one domain alone, as seen at the ports, is
 given in the SCU interface, section 2. It follows from four rules inside the
 design.
 
-1. Each staging FIFO is cleared by either reset. Its two raw resets are
-   combined, and the combined reset is synchronized into each side. A reset
-   of one domain therefore clears both pointers, and each side leaves reset
-   on the second edge of its clock after the later of the two resets rises.
+1. Each staging FIFO, and each pulse crossing of the link registers (counter
+   events and RESYNC), is cleared by either reset (``scu_reset_either``). A
+   side's own reset acts at once. The other domain's reset is caught at once
+   and applied at the side's second or third clock edge, so that no register
+   of a side changes between its own clock edges. A side clears its pointer
+   or toggle only once it sees the other side in reset through a two-flop
+   synchronizer, because the other side would otherwise sample a jump of
+   several bits. It is released only after that clear, and while the other
+   side has caught a reset that it has not yet cleared, so that neither side
+   runs before both are clear. A pulse crossing compares its third and fourth
+   destination stages, so that a toggle moved by a reset of the source is
+   never taken for an event before the destination takes that reset. Pulses
+   must therefore be at least four destination cycles apart.
    The crossing in the ring node is a four-phase handshake whose two sides
    are reset apart. The ring side's request is cleared by ``rst_ring_n`` and
    the core side's answer by ``rst_core_n``. The ring side takes requests
@@ -941,8 +950,8 @@ under 600 flops (five gave 633 in clk_link). The top holds about 10,500
 flops, almost all in clk_core, which need at least 18 chains. In test mode the reset
 synchronizers are bypassed and the clock gates are enabled. Synchronizers,
 clock gates and SRAMs are instantiated only behind the wrappers
-``scu_sync``, ``scu_pulse_sync``, ``scu_reset_sync``, ``scu_clock_gate`` and
-``scu_sram_*``.
+``scu_sync``, ``scu_pulse_sync``, ``scu_reset_sync``, ``scu_reset_either``,
+``scu_clock_gate`` and ``scu_sram_*``.
 
 12. Verification
 ================
@@ -1004,6 +1013,14 @@ Run                      Content
                          fetch granted in the cycle of the abort that was taken as
                          the next move's base, and the RTL now drops that fetch as
                          well.
+``+test=recovery``       counters and RESYNC across a reset of one domain alone, and
+                         short core resets in mid-traffic; a route enabled while its
+                         send link is down, a route across a restart of its send
+                         link, a route beside a far end that refuses words while the
+                         other links of the partition receive, an ADD route in each
+                         partition beside eight streaming receive links (every link
+                         at least 99% of line rate), and a receive move after its
+                         link restarts while the memory holds AWREADY low
 =======================  ===============================================================
 
 12.2 Staging FIFO unit test
@@ -1012,7 +1029,9 @@ Run                      Content
 A unit test of the staging FIFO (tests/stage_fifo) runs depths 2 to 5 at
 unrelated clock ratios. It checks the order of entries, full and empty, one
 credit pulse per freed entry, and a reset of each side alone with traffic in
-flight.
+flight, after which the other side must take the reset within three of its
+edges and show no entry once cleared. Each side's status, and its head entry
+while valid, must change only at its own clock edges.
 
 12.3 Protocol models
 --------------------
