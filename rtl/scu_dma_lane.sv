@@ -52,6 +52,7 @@ module scu_dma_lane (
   logic [3:0] lane_total;
   logic [2:0] arrive;
   logic [2:0] leave;
+  logic       lane_pop;
 
   always_comb begin
     lane_total = '0;
@@ -60,7 +61,7 @@ module scu_dma_lane (
       lane_total    = lane_total + {1'b0, link_total[i]};
       eligible[i]   = credit_want[i] && link_up[i] && link_total[i] < 3'(LINK_CREDITS);
       arrive[i]     = rx_valid && rx_link == 2'(i);
-      leave[i]      = pop && head_on_link[i];
+      leave[i]      = lane_pop && head_on_link[i];
     end
   end
 
@@ -112,13 +113,18 @@ module scu_dma_lane (
   logic               skip;
   logic [130:0]       entry [DEPTH];
 
+  logic [DEPTH-1:0] stale;
+
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
     logic [130:0] value;
+    logic         written;
+
+    assign written = rx_valid && write_pointer == POINTER'(e);
 
     scu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (rx_valid && write_pointer == POINTER'(e)),
+      .enable      (written),
       .test_enable (test_mode),
       .gclk        (entry_clock)
     );
@@ -128,6 +134,22 @@ module scu_dma_lane (
     end
 
     assign entry[e] = value;
+
+    // An entry whose link goes down stays stale and is dropped at the head,
+    // so that no word from before a restart reaches the next move.
+    logic was_down;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        was_down <= 1'b0;
+      end else if (written) begin
+        was_down <= !(|(link_up & (3'b001 << rx_link)));
+      end else if (!(|(link_up & (3'b001 << value[130:129])))) begin
+        was_down <= 1'b1;
+      end
+    end
+
+    assign stale[e] = was_down;
   end
 
   logic [POINTER-1:0] read_after;
@@ -135,8 +157,8 @@ module scu_dma_lane (
   logic [1:0]         next_count;
 
   assign read_after = (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-  assign next_read  = pop ? read_after : read_pointer;
-  assign next_count = count + {1'b0, rx_valid} - {1'b0, pop};
+  assign next_read  = lane_pop ? read_after : read_pointer;
+  assign next_count = count + {1'b0, rx_valid} - {1'b0, lane_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +173,7 @@ module scu_dma_lane (
       read_pointer <= next_read;
       count        <= next_count;
 
-      if (pop) begin
+      if (lane_pop) begin
         skip <= 1'b0;
       end else if (take_first) begin
         skip <= 1'b1;
@@ -172,6 +194,8 @@ module scu_dma_lane (
   logic [2:0] stay_link;
   logic [2:0] after_link;
   logic       head_pair;
+  logic       head_present;
+  logic       head_stale;
 
   assign stay_tag   = (rx_valid && write_pointer == read_pointer) ? {rx_link, rx_mask[1]} : entry[read_pointer][130:128];
   assign after_tag  = (rx_valid && write_pointer == read_after) ? {rx_link, rx_mask[1]} : entry[read_after][130:128];
@@ -180,13 +204,13 @@ module scu_dma_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid   <= 1'b0;
+      head_present <= 1'b0;
       head_on_link <= '0;
       head_pair    <= 1'b0;
     end else begin
-      head_valid   <= next_count != 2'd0;
-      head_on_link <= pop ? after_link : stay_link;
-      head_pair    <= pop ? after_tag[0] : stay_tag[0];
+      head_present <= next_count != 2'd0;
+      head_on_link <= lane_pop ? after_link : stay_link;
+      head_pair    <= lane_pop ? after_tag[0] : stay_tag[0];
     end
   end
 
@@ -204,7 +228,7 @@ module scu_dma_lane (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_select[k] <= DEPTH'(1);
-      end else if (pop) begin
+      end else if (lane_pop) begin
         head_select[k] <= {head_select[k][DEPTH-2:0], head_select[k][DEPTH-1]};
       end
     end
@@ -219,6 +243,11 @@ module scu_dma_lane (
       end
     end
   end
+
+  // Stale head, dropped by the lane itself
+  assign head_stale = |(head_select[0] & stale) || |(head_on_link & ~link_up);
+  assign head_valid = head_present && !head_stale;
+  assign lane_pop   = pop || (head_present && head_stale);
 
   assign head_second = head_pair && !skip;
   assign head_word1  = head[127:64];
