@@ -481,7 +481,7 @@ module scu
   logic [LINKS-1:0]          read_error;
   logic [LINKS-1:0]          reads_idle;
   logic [LINKS-1:0]          route_take;
-  logic                      forward_idle;
+  logic [LINKS-1:0]          route_return;
   logic [LINKS-1:0]          credit_spare;
   logic [LINKS-1:0]          credit_loaded;
   logic [LINKS-1:0]          send_base_load;
@@ -543,6 +543,10 @@ module scu
     );
   end
 
+  // A route keeps its words across a restart of its send link and takes new
+  // credits for them, so the reload of a link's credits waits for no forward.
+  // Credits that a route gives back arrive as pulses in cycles that hold none
+  // from the partition.
   scu_axi_read u_axi_read (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
@@ -556,10 +560,10 @@ module scu
     .read_error      (read_error),
     .reads_idle      (reads_idle),
     .link_up         (links_up),
-    .tx_credit       (tx_credits),
+    .tx_credit       (tx_credits | route_return),
     .tx_credit_ahead (tx_credits_ahead),
     .route_take      (route_take),
-    .forward_idle    (forward_idle),
+    .forward_idle    (1'b1),
     .credit_spare    (credit_spare),
     .credit_loaded   (credit_loaded),
     .port_valid      (read_port_valid),
@@ -597,6 +601,7 @@ module scu
   logic [PARTITIONS-1:0]       forward_pop;
   logic [PARTITIONS-1:0][5:0]  outstanding;
   logic [LINKS-1:0]            channel_credit_want;
+  logic [LINKS-1:0]            route_credit_want;
   logic [LINKS-1:0]            in_keep_second;
   logic [LINKS-1:0]            in_take_first;
   logic [LINKS-1:0]            in_pop;
@@ -605,7 +610,8 @@ module scu
     logic [2:0] credit_want;
 
     for (genvar i = 0; i < LINKS_PER_PART; i++) begin : g_want
-      assign credit_want[i] = route_hit[LINKS_PER_PART*p + i] || channel_credit_want[LINKS_PER_PART*p + i];
+      assign credit_want[i] = route_hit[LINKS_PER_PART*p + i] ? route_credit_want[LINKS_PER_PART*p + i]
+                                                              : channel_credit_want[LINKS_PER_PART*p + i];
     end
 
     assign head_keep_second[p] = |in_keep_second[LINKS_PER_PART*p +: LINKS_PER_PART];
@@ -806,8 +812,9 @@ module scu
     .head_second   (head_second),
     .head_word0    (head_word0),
     .head_word1    (head_word1),
-    .lane_pop      (head_pop),
+    .outstanding   (outstanding),
     .head_pop      (forward_pop),
+    .credit_want   (route_credit_want),
     .route_hit     (route_hit),
     .route_index   (route_index),
     .route_add     (route_add),
@@ -817,8 +824,9 @@ module scu
     .link_up       (links_up),
     .credit_spare  (credit_spare),
     .credit_loaded (credit_loaded),
+    .credit_ahead  (tx_credits_ahead),
     .route_take    (route_take),
-    .forward_idle  (forward_idle),
+    .route_return  (route_return),
     .read_valid    (read_port_valid),
     .read_link     (read_port_link),
     .read_mask     (read_port_mask),

@@ -35,8 +35,8 @@ module scu_dma_lane (
   // One credit and one entry per link. A credit stays out for about 6 core
   // cycles of the receive loop against the 14 in which a link fills a
   // transfer, so one keeps pace. A link can hold no more than its own entry,
-  // because a route asks for credits without limit and would otherwise park
-  // them and starve the other links of the lane.
+  // so a link whose far end is silent parks one credit at most and never
+  // takes the room of another link.
   localparam int DEPTH        = 3;
   localparam int LINK_CREDITS = 1;
   localparam int POINTER      = $clog2(DEPTH);

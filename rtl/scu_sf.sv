@@ -9,14 +9,15 @@ module scu_sf
   input  logic                          rst_n,
   input  logic                          test_mode,
 
-  // Write FIFO lane heads
+  // Write FIFO lane heads and receive credits
   input  logic [PARTITIONS-1:0]         head_valid,
   input  logic [PARTITIONS-1:0][2:0]    head_on_link,
   input  logic [PARTITIONS-1:0]         head_second,
   input  logic [PARTITIONS-1:0][63:0]   head_word0,
   input  logic [PARTITIONS-1:0][63:0]   head_word1,
-  input  logic [PARTITIONS-1:0]         lane_pop,
+  input  logic [PARTITIONS-1:0][5:0]    outstanding,
   output logic [PARTITIONS-1:0]         head_pop,
+  output logic [LINKS-1:0]              credit_want,
 
   // Routes
   input  logic [LINKS-1:0]              route_hit,
@@ -30,8 +31,9 @@ module scu_sf
   input  logic [LINKS-1:0]              link_up,
   input  logic [LINKS-1:0]              credit_spare,
   input  logic [LINKS-1:0]              credit_loaded,
+  input  logic [LINKS-1:0]              credit_ahead,
   output logic [LINKS-1:0]              route_take,
-  output logic                          forward_idle,
+  output logic [LINKS-1:0]              route_return,
 
   // Read data towards the partition ports
   input  logic [PARTITIONS-1:0]         read_valid,
@@ -46,320 +48,441 @@ module scu_sf
   output logic [127:0]                  port_data
 );
 
-  localparam int SLOTS = 2;
+  localparam int ROUTES  = 4;
+  localparam int ROOM    = 2;
+  localparam int LATENCY = 5;
 
   // ===========================================================================
-  // Routed heads: take, or drop when the send link is down
+  // Receive links of the routes
   // ===========================================================================
 
-  logic [PARTITIONS-1:0]            lane_hit;
-  logic [PARTITIONS-1:0][1:0]       lane_index;
-  logic [PARTITIONS-1:0][3:0]       lane_target;
-  logic [PARTITIONS-1:0]            settled;
-  logic [PARTITIONS-1:0]            routed;
-  logic [PARTITIONS-1:0][1:0]       lane_route;
-  logic [PARTITIONS-1:0][3:0]       lane_tx;
-  logic [PARTITIONS-1:0][LINKS-1:0] lane_send;
-  logic [PARTITIONS-1:0]            lane_drop;
-  logic [PARTITIONS-1:0]            lane_ready;
-  logic [PARTITIONS-1:0]            lane_grant;
-  logic                             room;
+  logic [ROUTES-1:0][LINKS-1:0]      rx_select;
+  logic [ROUTES-1:0][PARTITIONS-1:0] rx_part;
+  logic [ROUTES-1:0]                 active;
+  logic [ROUTES-1:0][1:0]            expected;
+  logic [ROUTES-1:0]                 arrived;
+  logic [ROUTES-1:0]                 head_second_r;
+  logic [ROUTES-1:0][127:0]          head_data;
+  logic [LINKS-1:0][1:0]             link_outstanding;
+  logic [LINKS-1:0]                  link_head;
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_lane
+  for (genvar l = 0; l < LINKS; l++) begin : g_link
+    assign link_outstanding[l] = outstanding[l / LINKS_PER_PART][2*(l % LINKS_PER_PART) +: 2];
+    assign link_head[l]        = head_valid[l / LINKS_PER_PART] && head_on_link[l / LINKS_PER_PART][l % LINKS_PER_PART];
+  end
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_rx
+    for (genvar l = 0; l < LINKS; l++) begin : g_select
+      assign rx_select[r][l] = route_hit[l] && route_index[l] == 2'(r);
+    end
+
+    for (genvar p = 0; p < PARTITIONS; p++) begin : g_part
+      assign rx_part[r][p] = |rx_select[r][LINKS_PER_PART*p +: LINKS_PER_PART];
+    end
+
+    assign active[r]  = |rx_select[r];
+    assign arrived[r] = |(rx_select[r] & link_head);
+
     always_comb begin
-      lane_hit[p]   = 1'b0;
-      lane_index[p] = '0;
-      for (int i = 0; i < LINKS_PER_PART; i++) begin
-        lane_hit[p]   = lane_hit[p]   | (head_on_link[p][i] & route_hit[LINKS_PER_PART*p + i]);
-        lane_index[p] = lane_index[p] | ({2{head_on_link[p][i]}} & route_index[LINKS_PER_PART*p + i]);
+      expected[r]     = '0;
+      head_second_r[r] = 1'b0;
+      head_data[r]     = '0;
+      for (int l = 0; l < LINKS; l++) begin
+        expected[r] = expected[r] | ({2{rx_select[r][l]}} & link_outstanding[l]);
       end
-      lane_target[p] = route_tx_link[lane_index[p]];
-    end
-  end
-
-  // The send link of a head is looked up in the cycle after it reaches the
-  // head of its lane and used while the head stays, which keeps the lookup
-  // off the path through the credits and the lane arbiter. The head is taken
-  // only while its route is still enabled, so that no channel pops it as well.
-  // The send link is also kept one-hot, and is zero for a link that does not
-  // exist.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settled    <= '0;
-      routed     <= '0;
-      lane_route <= '0;
-      lane_tx    <= '0;
-      lane_send  <= '0;
-    end else begin
-      settled    <= head_valid & ~lane_pop;
-      routed     <= head_valid & lane_hit;
-      lane_route <= lane_index;
-      lane_tx    <= lane_target;
       for (int p = 0; p < PARTITIONS; p++) begin
-        lane_send[p] <= (lane_target[p] < 4'(LINKS)) ? LINKS'(1) << lane_target[p] : '0;
+        head_second_r[r] = head_second_r[r] | (rx_part[r][p] & head_second[p]);
+        head_data[r]     = head_data[r] | ({128{rx_part[r][p]}} & {head_word1[p], head_word0[p]});
       end
     end
   end
 
+  // ===========================================================================
+  // Route state
+  // ===========================================================================
+
+  logic [ROUTES-1:0][3:0]        tx_link;
+  logic [ROUTES-1:0][LINKS-1:0]  tx_select;
+  logic [ROUTES-1:0][1:0]        held;
+  logic [ROUTES-1:0]             first;
+  logic [ROUTES-1:0]             next;
+  logic [ROUTES-1:0][ROOM-1:0]   valid;
+  logic [ROUTES-1:0][ROOM-1:0]   second;
+  logic [ROUTES-1:0][ROOM-1:0]   low_wait;
+  logic [ROUTES-1:0][ROOM-1:0]   high_wait;
+  logic [ROUTES-1:0][ROOM-1:0]   low_due;
+  logic [ROUTES-1:0][ROOM-1:0]   high_due;
+  logic [ROUTES-1:0][ROOM-1:0]   complete;
+  logic [ROUTES-1:0][1:0]        filled;
+  logic [ROUTES-1:0][1:0]        occupied;
+  logic [ROUTES-1:0][1:0]        need;
+  logic [ROUTES-1:0]             steady;
+  logic [ROUTES-1:0]             empty;
+  logic [ROUTES-1:0]             take;
+  logic [ROUTES-1:0]             tx_loaded;
+  logic [ROUTES-1:0]             tx_open;
+  logic [ROUTES-1:0]             want_credit;
+  logic [ROUTES-1:0]             give_credit;
+  logic [ROUTES-1:0]             take_credit;
+  logic [ROUTES-1:0]             give;
+  logic [ROUTES-1:0]             rx_want;
+  logic [ROUTES-1:0]             ready;
+  logic [ROUTES-1:0]             send;
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_state
+    for (genvar e = 0; e < ROOM; e++) begin : g_complete
+      assign complete[r][e] = valid[r][e] && !(low_wait[r][e] || high_wait[r][e] || low_due[r][e] || high_due[r][e]);
+    end
+
+    assign tx_select[r] = (tx_link[r] < 4'(LINKS)) ? LINKS'(1) << tx_link[r] : '0;
+    assign tx_loaded[r] = |(tx_select[r] & credit_loaded);
+    assign tx_open[r]   = |(tx_select[r] & credit_loaded & link_up);
+    assign filled[r]    = {1'b0, valid[r][0]} + {1'b0, valid[r][1]};
+    assign empty[r]     = held[r] == '0 && valid[r] == '0;
+    assign steady[r]    = active[r] && tx_link[r] == route_tx_link[r];
+
+    // Send credits for every transfer held, taken now or on its way, and
+    // one ahead while an entry is free
+    assign take[r]     = arrived[r] && !valid[r][next[r]];
+    assign occupied[r] = filled[r] + 2'(take[r]);
+    assign need[r]     = !steady[r]             ? occupied[r]
+                       : (occupied[r] == 2'd2)  ? 2'd2
+                       :                          occupied[r] + 2'd1;
+
+    assign want_credit[r] = tx_loaded[r] && held[r] < need[r];
+    assign give_credit[r] = tx_loaded[r] && held[r] > need[r] && !(|(tx_select[r] & credit_ahead));
+    assign rx_want[r]     = steady[r] && tx_loaded[r] && expected[r] == '0 && held[r] > filled[r];
+    assign ready[r]       = complete[r][first[r]] && held[r] != '0 && tx_open[r];
+  end
+
+  // A route with the lowest number takes or returns a credit of a send link
+  // that another route shares in the same cycle
   always_comb begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      lane_drop[p]  = settled[p] && routed[p] && lane_hit[p] && !(|(lane_send[p] & link_up));
-      lane_ready[p] = settled[p] && routed[p] && lane_hit[p] && |(lane_send[p] & credit_spare) && room;
-    end
-  end
-
-  scu_top_arbiter #(.N(PARTITIONS)) u_lane_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (lane_ready),
-    .advance (1'b1),
-    .grant   (lane_grant)
-  );
-
-  assign head_pop = lane_drop | lane_grant;
-
-  // ===========================================================================
-  // Taken transfer
-  // ===========================================================================
-
-  logic                 take;
-  logic [1:0]           take_route;
-  logic [3:0]           take_tx;
-  logic                 take_second;
-  logic [127:0]         take_data;
-
-  always_comb begin
-    take_route  = '0;
-    take_tx     = '0;
-    take_second = 1'b0;
-    take_data   = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      take_route  = take_route  | ({2{lane_grant[p]}} & lane_route[p]);
-      take_tx     = take_tx     | ({4{lane_grant[p]}} & lane_tx[p]);
-      take_second = take_second | (lane_grant[p] & head_second[p]);
-      take_data   = take_data   | ({128{lane_grant[p]}} & {head_word1[p], head_word0[p]});
-    end
-  end
-
-  assign take = |lane_grant;
-
-  always_comb begin
-    route_take = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      route_take = route_take | ({LINKS{lane_grant[p]}} & lane_send[p]);
-    end
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : g_count
-    assign route_words[r] = (take && take_route == 2'(r)) ? {take_second, !take_second} : 2'd0;
-  end
-
-  // ===========================================================================
-  // Issue stage: straight to a slot, or word by word through the adder
-  // ===========================================================================
-
-  logic         stage_valid;
-  logic         stage_add;
-  logic         stage_second;
-  logic         stage_phase;
-  logic [63:0]  stage_operand;
-  logic         stage_slot;
-  logic [127:0] stage_data;
-  logic         stage_leave;
-  logic         allocate_slot;
-
-  assign stage_leave = stage_valid && (!stage_add || !stage_second || stage_phase);
-
-  // Each half of the adder's first operand is selected by its own copy of
-  // the phase, which the attribute keeps from being merged.
-  logic [1:0] operand_phase;
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid   <= 1'b0;
-      stage_phase   <= 1'b0;
-      operand_phase <= '0;
-    end else begin
-      if (take) begin
-        stage_valid <= 1'b1;
-      end else if (stage_leave) begin
-        stage_valid <= 1'b0;
-      end
-
-      stage_phase   <= stage_valid && !stage_leave;
-      operand_phase <= {2{stage_valid && !stage_leave}};
-    end
-  end
-
-  // The stage loads through a clock gate, which keeps the take off the data
-  // inputs of its 200 flops.
-  logic stage_clock;
-
-  scu_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_mode),
-    .gclk        (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    stage_add     <= route_add[take_route];
-    stage_second  <= take_second;
-    stage_operand <= route_operand[take_route];
-    stage_slot    <= allocate_slot;
-    stage_data    <= take_data;
-  end
-
-  logic        adder_valid;
-  logic [63:0] adder_a;
-  logic [63:0] sum;
-  logic        sum_valid;
-
-  assign adder_valid    = stage_valid && stage_add;
-  assign adder_a[31:0]  = operand_phase[0] ? stage_data[95:64] : stage_data[31:0];
-  assign adder_a[63:32] = operand_phase[1] ? stage_data[127:96] : stage_data[63:32];
-
-  scu_fp64_add u_adder (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (adder_valid),
-    .in_a      (adder_a),
-    .in_b      (stage_operand),
-    .out_valid (sum_valid),
-    .out_sum   (sum)
-  );
-
-  // ===========================================================================
-  // Slots, filled in order and sent in order
-  // ===========================================================================
-
-  logic [SLOTS-1:0]       slot_valid;
-  logic [SLOTS-1:0]       slot_ready;
-  logic [SLOTS-1:0]       slot_add;
-  logic [SLOTS-1:0]       slot_second;
-  logic [SLOTS-1:0]       slot_low_done;
-  logic [SLOTS-1:0][3:0]  slot_tx;
-  logic [SLOTS-1:0][127:0] slot_data;
-  logic                   oldest;
-  logic                   fill_slot;
-  logic [1:0]             slot_count;
-  logic                   send;
-  logic                   drop;
-  logic [3:0]             oldest_tx;
-  logic [1:0]             oldest_port;
-  logic                   slot_free;
-
-  assign allocate_slot = (slot_count == 2'd0) ? oldest : !oldest;
-  assign room          = slot_count != 2'(SLOTS) && (!stage_valid || stage_leave);
-
-  // The oldest slot still waiting for a sum gets the next one
-  assign fill_slot = (slot_valid[oldest] && slot_add[oldest] && !slot_ready[oldest]) ? oldest : !oldest;
-
-  assign oldest_tx   = slot_tx[oldest];
-  assign oldest_port = 2'(oldest_tx / 4'(LINKS_PER_PART));
-  assign drop        = slot_valid[oldest] && slot_ready[oldest] && !credit_loaded[oldest_tx];
-  assign send        = slot_valid[oldest] && slot_ready[oldest] && credit_loaded[oldest_tx]
-                    && !(|read_valid);
-  assign slot_free   = send || drop;
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_forward
-    assign forward_valid[p] = send && oldest_port == 2'(p);
-  end
-
-  // A forwarded transfer waits for a cycle without read data, so that the
-  // four port registers share one bus instead of each selecting its source.
-  assign port_link = (|read_valid) ? read_link : 2'(oldest_tx % 4'(LINKS_PER_PART));
-  assign port_mask = (|read_valid) ? read_mask : {slot_second[oldest], 1'b1};
-  assign port_data = (|read_valid) ? read_data : slot_data[oldest];
-  assign forward_idle = slot_count == 2'd0 && !stage_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_valid    <= '0;
-      slot_ready    <= '0;
-      slot_low_done <= '0;
-      slot_count    <= '0;
-      oldest        <= 1'b0;
-    end else begin
-      if (take && !slot_free) begin
-        slot_count <= slot_count + 2'd1;
-      end else if (slot_free && !take) begin
-        slot_count <= slot_count - 2'd1;
-      end
-      if (slot_free) begin
-        oldest <= !oldest;
-      end
-
-      for (int s = 0; s < SLOTS; s++) begin
-        if (take && allocate_slot == 1'(s)) begin
-          slot_valid[s]    <= 1'b1;
-          slot_ready[s]    <= 1'b0;
-          slot_low_done[s] <= 1'b0;
-        end else if (slot_free && oldest == 1'(s)) begin
-          slot_valid[s] <= 1'b0;
-        end else if (stage_leave && !stage_add && stage_slot == 1'(s)) begin
-          slot_ready[s] <= 1'b1;
-        end else if (sum_valid && fill_slot == 1'(s)) begin
-          slot_low_done[s] <= 1'b1;
-          slot_ready[s]    <= slot_low_done[s] || !slot_second[s];
+    for (int r = 0; r < ROUTES; r++) begin
+      take_credit[r] = want_credit[r] && |(tx_select[r] & credit_spare);
+      give[r]        = give_credit[r];
+      for (int s = 0; s < r; s++) begin
+        if (tx_link[s] == tx_link[r]) begin
+          take_credit[r] = take_credit[r] && !want_credit[s];
+          give[r]        = give[r] && !give_credit[s];
         end
       end
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic from_stage;
-    logic low_load;
-    logic high_load;
-    logic low_clock;
-    logic high_clock;
+  logic [LINKS-1:0] give_links;
 
-    assign from_stage = stage_leave && !stage_add && stage_slot == 1'(s);
-    assign low_load   = from_stage || (sum_valid && fill_slot == 1'(s) && !slot_low_done[s]);
-    assign high_load  = from_stage || (sum_valid && fill_slot == 1'(s) && slot_low_done[s]);
+  always_comb begin
+    route_take  = '0;
+    head_pop    = '0;
+    credit_want = '0;
+    give_links  = '0;
+    for (int r = 0; r < ROUTES; r++) begin
+      route_take  = route_take | ({LINKS{take_credit[r]}} & tx_select[r]);
+      head_pop    = head_pop | ({PARTITIONS{take[r]}} & rx_part[r]);
+      credit_want = credit_want | ({LINKS{rx_want[r]}} & rx_select[r]);
+      give_links  = give_links | ({LINKS{give[r]}} & tx_select[r]);
+    end
+  end
 
-    always_ff @(posedge clk) begin
-      if (take && allocate_slot == 1'(s)) begin
-        slot_add[s]    <= route_add[take_route];
-        slot_second[s] <= take_second;
-        slot_tx[s]     <= take_tx;
+  for (genvar r = 0; r < ROUTES; r++) begin : g_count
+    assign route_words[r] = take[r] ? {head_second_r[r], !head_second_r[r]} : 2'd0;
+  end
+
+  // The send link is kept while the route holds a credit or a word, so
+  // that credits are taken and returned on one link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_link      <= '0;
+      held         <= '0;
+      route_return <= '0;
+    end else begin
+      route_return <= give_links;
+      for (int r = 0; r < ROUTES; r++) begin
+        if (empty[r]) begin
+          tx_link[r] <= route_tx_link[r];
+        end
+
+        if (!tx_loaded[r]) begin
+          held[r] <= '0;
+        end else begin
+          held[r] <= held[r] + 2'(take_credit[r]) - 2'(send[r]) - 2'(give[r]);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Adder issue, one word a cycle, oldest word of a route first
+  // ===========================================================================
+
+  logic [ROUTES-1:0]           add_request;
+  logic [ROUTES-1:0]           add_grant;
+  logic [ROUTES-1:0]           add_entry;
+  logic [ROUTES-1:0]           add_high;
+  logic [ROUTES-1:0][ROOM-1:0] waiting;
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_wait
+    assign waiting[r]     = low_wait[r] | high_wait[r];
+    assign add_request[r] = |waiting[r];
+    assign add_entry[r]   = waiting[r][first[r]] ? first[r] : !first[r];
+    assign add_high[r]    = !low_wait[r][add_entry[r]];
+  end
+
+  scu_top_arbiter #(.N(ROUTES)) u_add_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (add_request),
+    .advance (1'b1),
+    .grant   (add_grant)
+  );
+
+  logic                               issue_valid;
+  logic [ROUTES-1:0]                  issue_route;
+  logic [ROUTES-1:0][ROOM-1:0][1:0]   issue_select;
+  logic [3:0]                         issue_tag;
+  logic [LATENCY-1:0][3:0]            pipe_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid  <= 1'b0;
+      issue_route  <= '0;
+      issue_select <= '0;
+    end else begin
+      issue_valid <= |add_request;
+      issue_route <= add_grant;
+      for (int r = 0; r < ROUTES; r++) begin
+        for (int e = 0; e < ROOM; e++) begin
+          issue_select[r][e][0] <= add_grant[r] && add_entry[r] == 1'(e) && !add_high[r];
+          issue_select[r][e][1] <= add_grant[r] && add_entry[r] == 1'(e) && add_high[r];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    issue_tag = '0;
+    for (int r = 0; r < ROUTES; r++) begin
+      for (int e = 0; e < ROOM; e++) begin
+        for (int h = 0; h < 2; h++) begin
+          issue_tag = issue_tag | ({4{issue_select[r][e][h]}} & 4'({2'(r), 1'(e), 1'(h)}));
+        end
+      end
+    end
+  end
+
+  // The adder's latency is fixed, so each sum finds its half by a tag that
+  // travels beside it
+  always_ff @(posedge clk) begin
+    pipe_tag <= {pipe_tag[LATENCY-2:0], issue_tag};
+  end
+
+  // ===========================================================================
+  // Entries, two per route
+  // ===========================================================================
+
+  logic [ROUTES-1:0][ROOM-1:0][63:0] low;
+  logic [ROUTES-1:0][ROOM-1:0][63:0] high;
+  logic [63:0]                       adder_a;
+  logic [63:0]                       adder_b;
+  logic [63:0]                       sum;
+  logic                              sum_valid;
+  logic [ROUTES-1:0][ROOM-1:0][1:0]  sum_load;
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_route
+    for (genvar e = 0; e < ROOM; e++) begin : g_entry
+      logic fill;
+      logic low_load;
+      logic high_load;
+      logic low_clock;
+      logic high_clock;
+
+      assign fill           = take[r] && next[r] == 1'(e);
+      assign sum_load[r][e] = {2{sum_valid}} & {pipe_tag[LATENCY-1] == 4'({2'(r), 1'(e), 1'b1}),
+                                                pipe_tag[LATENCY-1] == 4'({2'(r), 1'(e), 1'b0})};
+      assign low_load       = fill || sum_load[r][e][0];
+      assign high_load      = fill || sum_load[r][e][1];
+
+      scu_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (low_load),
+        .test_enable (test_mode),
+        .gclk        (low_clock)
+      );
+
+      scu_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (high_load),
+        .test_enable (test_mode),
+        .gclk        (high_clock)
+      );
+
+      logic [63:0] low_word;
+      logic [63:0] high_word;
+
+      always_ff @(posedge low_clock) begin
+        low_word <= sum_load[r][e][0] ? sum : head_data[r][63:0];
+      end
+
+      always_ff @(posedge high_clock) begin
+        high_word <= sum_load[r][e][1] ? sum : head_data[r][127:64];
+      end
+
+      assign low[r][e]  = low_word;
+      assign high[r][e] = high_word;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid[r][e]     <= 1'b0;
+          second[r][e]    <= 1'b0;
+          low_wait[r][e]  <= 1'b0;
+          high_wait[r][e] <= 1'b0;
+          low_due[r][e]   <= 1'b0;
+          high_due[r][e]  <= 1'b0;
+        end else begin
+          if (fill) begin
+            valid[r][e]     <= 1'b1;
+            second[r][e]    <= head_second_r[r];
+            low_wait[r][e]  <= route_add[r];
+            high_wait[r][e] <= route_add[r] && head_second_r[r];
+          end else if (send[r] && first[r] == 1'(e)) begin
+            valid[r][e] <= 1'b0;
+          end
+
+          if (add_grant[r] && add_entry[r] == 1'(e)) begin
+            if (add_high[r]) begin
+              high_wait[r][e] <= 1'b0;
+              high_due[r][e]  <= 1'b1;
+            end else begin
+              low_wait[r][e] <= 1'b0;
+              low_due[r][e]  <= 1'b1;
+            end
+          end
+
+          if (sum_load[r][e][0]) begin
+            low_due[r][e] <= 1'b0;
+          end
+          if (sum_load[r][e][1]) begin
+            high_due[r][e] <= 1'b0;
+          end
+        end
       end
     end
 
-    scu_clock_gate u_low_gate (
-      .clk         (clk),
-      .enable      (low_load),
-      .test_enable (test_mode),
-      .gclk        (low_clock)
-    );
-
-    scu_clock_gate u_high_gate (
-      .clk         (clk),
-      .enable      (high_load),
-      .test_enable (test_mode),
-      .gclk        (high_clock)
-    );
-
-    logic [63:0] low;
-    logic [63:0] high;
-
-    always_ff @(posedge low_clock) begin
-      low <= from_stage ? stage_data[63:0] : sum;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first[r] <= 1'b0;
+        next[r]  <= 1'b0;
+      end else begin
+        if (take[r]) begin
+          next[r] <= !next[r];
+        end
+        if (send[r]) begin
+          first[r] <= !first[r];
+        end
+      end
     end
-
-    always_ff @(posedge high_clock) begin
-      high <= from_stage ? stage_data[127:64] : sum;
-    end
-
-    assign slot_data[s] = {high, low};
   end
+
+  // Operands from registered selects, so that no arbiter sits in front of
+  // the adder's first stage
+  always_comb begin
+    adder_a = '0;
+    adder_b = '0;
+    for (int r = 0; r < ROUTES; r++) begin
+      adder_b = adder_b | ({64{issue_route[r]}} & route_operand[r]);
+      for (int e = 0; e < ROOM; e++) begin
+        adder_a = adder_a | ({64{issue_select[r][e][0]}} & low[r][e])
+                          | ({64{issue_select[r][e][1]}} & high[r][e]);
+      end
+    end
+  end
+
+  scu_fp64_add u_adder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (issue_valid),
+    .in_a      (adder_a),
+    .in_b      (adder_b),
+    .out_valid (sum_valid),
+    .out_sum   (sum)
+  );
+
+  // ===========================================================================
+  // Forwarded transfers
+  // ===========================================================================
+
+  // The route to send next is chosen a cycle ahead and kept while read data
+  // holds the bus, which keeps the arbiter off the data select.
+  logic [ROUTES-1:0] pick;
+  logic [ROUTES-1:0] pick_grant;
+  logic              pick_keep;
+  logic              bus_free;
+  logic              sending;
+
+  assign bus_free  = !(|read_valid);
+  assign send      = pick & ready & {ROUTES{bus_free}};
+  assign sending   = |send;
+  assign pick_keep = |(pick & ready) && !bus_free;
+
+  scu_top_arbiter #(.N(ROUTES)) u_send_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (ready & ~send),
+    .advance (!pick_keep),
+    .grant   (pick_grant)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else if (!pick_keep) begin
+      pick <= pick_grant;
+    end
+  end
+
+  logic [3:0]   send_tx;
+  logic         send_second;
+  logic [127:0] send_data;
+
+  always_comb begin
+    send_tx     = '0;
+    send_second = 1'b0;
+    send_data   = '0;
+    for (int r = 0; r < ROUTES; r++) begin
+      send_tx = send_tx | ({4{pick[r]}} & tx_link[r]);
+      for (int e = 0; e < ROOM; e++) begin
+        send_second = send_second | (pick[r] && first[r] == 1'(e) && second[r][e]);
+        send_data   = send_data | ({128{pick[r] && first[r] == 1'(e)}} & {high[r][e], low[r][e]});
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_forward
+    assign forward_valid[p] = sending && send_tx / 4'(LINKS_PER_PART) == 4'(p);
+  end
+
+  // A forwarded transfer waits for a cycle without read data, so that the
+  // four port registers share one bus instead of each selecting its source.
+  assign port_link = bus_free ? 2'(send_tx % 4'(LINKS_PER_PART)) : read_link;
+  assign port_mask = bus_free ? {send_second, 1'b1} : read_mask;
+  assign port_data = bus_free ? send_data : read_data;
 
   // ===========================================================================
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && slot_count == 2'(SLOTS) && !slot_free));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && !(slot_valid[fill_slot] && slot_add[fill_slot])));
+  for (genvar r = 0; r < ROUTES; r++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) held[r] <= 2'(ROOM));
+    assert property (@(posedge clk) disable iff (!rst_n) !(send[r] && held[r] == '0));
+
+    // A sum lands only in a half that waits for it
+    for (genvar e = 0; e < ROOM; e++) begin : g_sum
+      assert property (@(posedge clk) disable iff (!rst_n) !(sum_load[r][e][0] && !low_due[r][e]));
+      assert property (@(posedge clk) disable iff (!rst_n) !(sum_load[r][e][1] && !high_due[r][e]));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(send));
 
 endmodule
