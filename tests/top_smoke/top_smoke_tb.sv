@@ -69,6 +69,9 @@ module top_smoke_tb;
   logic                   irq;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Loopback of each link, cut to silence its far end
+  logic [LINKS-1:0]       rx_cut = '0;
+
   scu dut (
     .clk_core       (clk_core),
     .clk_link       (clk_link),
@@ -108,8 +111,8 @@ module top_smoke_tb;
     .phy_tx_valid   (phy_tx_valid),
     .phy_tx_sop     (phy_tx_sop),
     .phy_tx_data    (phy_tx_data),
-    .phy_rx_valid   (phy_tx_valid),
-    .phy_rx_sop     (phy_tx_sop),
+    .phy_rx_valid   (phy_tx_valid & ~rx_cut),
+    .phy_rx_sop     (phy_tx_sop & ~rx_cut),
     .phy_rx_data    (phy_tx_data),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
@@ -161,11 +164,14 @@ module top_smoke_tb;
   logic [3:0]  read_id    [$];
   logic [39:0] read_addr  [$];
   int          write_due  [$];
+  int          words_written [16];
   logic [3:0]  write_id   [$];
 
+  bit write_hold = 1'b0;
+
   assign m_axi_arready = 1'b1;
-  assign m_axi_awready = 1'b1;
-  assign m_axi_wready  = 1'b1;
+  assign m_axi_awready = !write_hold;
+  assign m_axi_wready  = !write_hold;
   assign m_axi_rlast   = 1'b1;
   assign m_axi_rresp   = 2'b00;
   assign m_axi_bresp   = 2'b00;
@@ -200,7 +206,7 @@ module top_smoke_tb;
         errors++;
         $display("ERROR write address and data apart");
       end
-      if (m_axi_awvalid && m_axi_wvalid) begin
+      if (m_axi_awvalid && m_axi_wvalid && m_axi_awready) begin
         if (!(m_axi_wstrb inside {16'hffff, 16'h00ff, 16'hff00}) || !m_axi_wlast || m_axi_awlen != 8'd0) begin
           errors++;
           $display("ERROR write shape strobe %h", m_axi_wstrb);
@@ -213,6 +219,7 @@ module top_smoke_tb;
         end
         write_due.push_back(core_cycle + WRITE_LATENCY);
         write_id.push_back(m_axi_awid);
+        words_written[m_axi_awid] += (m_axi_wstrb == 16'hffff) ? 2 : 1;
       end
 
       if (write_due.size() > 0 && write_due[0] <= core_cycle) begin
@@ -270,6 +277,77 @@ module top_smoke_tb;
   task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
     ring_access(1'b0, address, 32'd0, data);
   endtask
+
+  // ===========================================================================
+  // Channels, links and routes
+  // ===========================================================================
+
+  task automatic start_channel(input int c, input int k);
+    ring_write(16'h0100 + 16'(8 * c), 32'h0001_0000 | 32'(k));
+  endtask
+
+  task automatic resync(input int l);
+    ring_write(16'h1000 + 16'(64 * (l / 3)) + 16'(16 * (l % 3)), 32'h0001_00C8);
+  endtask
+
+  task automatic set_route(input int r, input logic [31:0] control, input logic [63:0] operand);
+    ring_write(16'h0011 + 16'(4 * r), operand[31:0]);
+    ring_write(16'h0012 + 16'(4 * r), operand[63:32]);
+    ring_write(16'h0010 + 16'(4 * r), control);
+  endtask
+
+  function automatic logic [31:0] route_control(input int rx, input int tx, input bit add);
+    return 32'h1 | (32'(add) << 1) | (32'(rx) << 4) | (32'(tx) << 8);
+  endfunction
+
+  task automatic wait_irq(input logic [31:0] mask, input int limit, output bit seen);
+    logic [31:0] status;
+    int          reads;
+    status = '0;
+    reads  = 0;
+    while ((status & mask) != mask && reads < limit) begin
+      ring_read(16'h0001, status);
+      reads++;
+    end
+    seen = (status & mask) == mask;
+  endtask
+
+  task automatic wait_link(input int l, input bit up, input int limit, output bit seen);
+    logic [31:0] status;
+    int          reads;
+    ring_read(16'h0003, status);
+    reads = 0;
+    while (status[l] != up && reads < limit) begin
+      ring_read(16'h0003, status);
+      reads++;
+    end
+    seen = status[l] == up;
+  endtask
+
+  function automatic logic [63:0] word_at(input logic [39:0] address);
+    return memory[address[15:3]];
+  endfunction
+
+  // Words of a move that differ from their source
+  function automatic int wrong_words(input logic [39:0] target, input logic [39:0] source, input int count);
+    int wrong;
+    wrong = 0;
+    for (int w = 0; w < count; w++) begin
+      if (word_at(target + 40'(8 * w)) !== word_at(source + 40'(8 * w))) begin
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
+
+  // Words handed to a partition for link 4 by the routes
+  int handed_to_4 = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.forward_port_valid[1] && dut.port_link == 2'd1) begin
+      handed_to_4 <= handed_to_4 + (dut.port_mask[1] ? 2 : 1);
+    end
+  end
 
   // ===========================================================================
   // Descriptors and moves
@@ -581,6 +659,223 @@ module top_smoke_tb;
       check(wrong == 0, "long move with a shifted receive base");
     end
 
+    // Route onto a link that is down: the words wait in the receive region
+    begin
+      bit          down;
+      bit          seen;
+      logic [31:0] count;
+      logic [31:0] words;
+
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      set_route(0, 32'h0, 64'h0);
+      set_route(1, 32'h0, 64'h0);
+      rx_cut[4] = 1'b1;
+      resync(4);
+      wait_link(4, 1'b0, 50, down);
+      set_route(0, route_control(0, 4, 1'b0), 64'h0);
+
+      write_descriptor(70, shape(40'h5000, 30, 1, 0, 0, 0));
+      write_descriptor(71, shape(40'h9000, 30, 1, 0, 0, 0));
+      start_channel(LINKS + 4, 71);
+      start_channel(0, 70);
+      #30us;
+      ring_read(16'h0013, count);
+      ring_read(16'h0102 + 16'(8 * (LINKS + 4)), words);
+      check(down && count == 0 && words == 0,
+            $sformatf("route takes no word while its send link is down (%0d taken)", count));
+
+      rx_cut[4] = 1'b0;
+      wait_irq(32'h1 | (32'h1 << (LINKS + 4)), 300, seen);
+      ring_read(16'h0013, count);
+      check(seen && count == 30 && wrong_words(40'h9000, 40'h5000, 30) == 0,
+            $sformatf("words held back leave once the send link is up (%0d forwarded, %0d wrong)",
+                      count, wrong_words(40'h9000, 40'h5000, 30)));
+    end
+
+    // Send link refusing words, then restarted: the route keeps its words
+    begin
+      bit          down;
+      bit          seen;
+      int          handed;
+      int          handed_start;
+      logic [31:0] words;
+
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      rx_cut[4] = 1'b1;
+      write_descriptor(72, shape(40'h5400, 100, 1, 0, 0, 0));
+      handed_start = handed_to_4;
+      start_channel(0, 72);
+      #20us;
+      resync(4);
+      wait_link(4, 1'b0, 50, down);
+      handed = handed_to_4 - handed_start;
+
+      write_descriptor(73, shape(40'h9400, 100, 1, 0, 0, 0));
+      start_channel(LINKS + 4, 73);
+      #10us;
+      rx_cut[4] = 1'b0;
+      #40us;
+      ring_read(16'h0102 + 16'(8 * (LINKS + 4)), words);
+      check(down && handed < 100 - 4 && int'(words) == 100 - handed
+            && wrong_words(40'h9400, 40'h5400 + 40'(8 * handed), 100 - handed) == 0,
+            $sformatf("route keeps its words across a restart of the send link (%0d of 100 lost)", handed));
+
+      // The rest of the move, and the receive buffer of link 4 drained
+      write_descriptor(74, shape(40'h5400, handed, 1, 0, 0, 0));
+      start_channel(0, 74);
+      wait_irq(32'h1 << (LINKS + 4), 300, seen);
+      check(seen, "move behind a restarted send link ends");
+    end
+
+    // Send link refusing words beside two receive moves of its partition
+    begin
+      bit  seen;
+      bit  late;
+      real began;
+      real took;
+
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      rx_cut[4] = 1'b1;
+      write_descriptor(75, shape(40'h5800, 120, 1, 0, 0, 0));
+      write_descriptor(76, shape(40'h9800, 120, 1, 0, 0, 0));
+      write_descriptor(77, shape(40'h5C00, 40, 1, 0, 0, 0));
+      write_descriptor(78, shape(40'h9C00, 40, 1, 0, 0, 0));
+      write_descriptor(79, shape(40'h5E00, 40, 1, 0, 0, 0));
+      write_descriptor(80, shape(40'h9E00, 40, 1, 0, 0, 0));
+      start_channel(LINKS + 4, 76);
+      start_channel(0, 75);
+      #5us;
+
+      began = $realtime;
+      start_channel(LINKS + 1, 78);
+      start_channel(LINKS + 2, 80);
+      start_channel(1, 77);
+      start_channel(2, 79);
+      wait_irq(32'h6 << LINKS, 100, seen);
+      took = ($realtime - began) / 1000.0;
+      check(seen && took < 6.0 && wrong_words(40'h9C00, 40'h5C00, 40) == 0
+            && wrong_words(40'h9E00, 40'h5E00, 40) == 0,
+            $sformatf("moves beside a waiting route end in %0.1f us", took));
+
+      rx_cut[4] = 1'b0;
+      wait_irq(32'h1 << (LINKS + 4), 400, late);
+      check(late && wrong_words(40'h9800, 40'h5800, 120) == 0, "waiting route delivers once its link accepts");
+    end
+
+    // Four adding routes beside eight receive moves, every link busy
+    begin
+      int          route_rx [4];
+      int          route_tx [4];
+      int          sends    [8];
+      int          receives [8];
+      int          start_words [LINKS];
+      real         began;
+      real         window;
+      real         worst;
+      bit          seen;
+      int          wrong;
+      logic [23:0] mask;
+
+      route_rx = '{0, 3, 6, 9};
+      route_tx = '{4, 7, 10, 1};
+      sends    = '{0, 2, 3, 5, 6, 8, 9, 11};
+      receives = '{1, 2, 4, 5, 7, 8, 10, 11};
+
+      for (int w = 0; w < 400; w++) begin
+        memory[(40'h6000 + 40'(8 * w)) / 8] = $realtobits(0.25 * w - 17.5);
+      end
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      for (int r = 0; r < 4; r++) begin
+        set_route(r, route_control(route_rx[r], route_tx[r], 1'b1), 64'h3FF0_0000_0000_0000);
+      end
+      write_descriptor(81, shape(40'h6000, 400, 1, 0, 0, 0));
+      mask = '0;
+      for (int k = 0; k < 8; k++) begin
+        write_descriptor(82 + k, shape(40'h8000 + 40'(k * 'hD00), 400, 1, 0, 0, 0));
+        start_channel(LINKS + receives[k], 82 + k);
+        mask = mask | (24'h1 << (LINKS + receives[k])) | (24'h1 << sends[k]);
+      end
+      for (int k = 0; k < 8; k++) begin
+        start_channel(sends[k], 81);
+      end
+
+      #12us;
+      began = $realtime;
+      for (int l = 0; l < LINKS; l++) begin
+        start_words[l] = words_written[l];
+      end
+      #6us;
+      window = ($realtime - began) / 50.0;
+
+      worst  = 2.0;
+      for (int k = 0; k < 8; k++) begin
+        real rate;
+        rate = (words_written[receives[k]] - start_words[receives[k]]) / window;
+        $display("link %0d receives at %0.3f of line rate", receives[k], rate);
+        if (rate < worst) begin
+          worst = rate;
+        end
+      end
+      check(worst >= 0.98, $sformatf("adding routes and receive moves at line rate (least %0.3f)", worst));
+
+      wait_irq(32'(mask), 300, seen);
+      wrong = 0;
+      for (int k = 0; k < 8; k++) begin
+        bit summed;
+        summed = receives[k] % 3 == 1;
+        for (int w = 0; w < 400; w++) begin
+          logic [63:0] expected;
+          expected = summed ? $realtobits($bitstoreal(word_at(40'h6000 + 40'(8 * w))) + 1.0)
+                            : word_at(40'h6000 + 40'(8 * w));
+          if (word_at(40'h8000 + 40'(k * 'hD00) + 40'(8 * w)) !== expected) begin
+            wrong++;
+          end
+        end
+      end
+      check(seen && wrong == 0, "sums and copies of the line-rate moves");
+      for (int r = 0; r < 4; r++) begin
+        set_route(r, 32'h0, 64'h0);
+      end
+    end
+
+    // Words received before a restart never reach the next move
+    begin
+      bit          up;
+      bit          seen;
+      logic [31:0] status;
+
+      for (int w = 0; w < 8; w++) begin
+        memory[(40'h7200 + 40'(8 * w)) / 8] = word_at(40'h7100 + 40'(8 * w)) ^ 64'h5A5A_0000_0000_5A5A;
+      end
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      write_descriptor(90, shape(40'h7000, 8, 1, 0, 0, 0));
+      write_descriptor(91, shape(40'hF000, 8, 1, 0, 0, 0));
+      write_descriptor(92, shape(40'h7100, 8, 1, 0, 0, 0));
+      write_descriptor(93, shape(40'hF100, 8, 1, 0, 0, 0));
+      write_descriptor(94, shape(40'h7200, 8, 1, 0, 0, 0));
+      write_descriptor(95, shape(40'hF200, 8, 1, 0, 0, 0));
+
+      write_hold = 1'b1;
+      start_channel(LINKS + 0, 91);
+      start_channel(LINKS + 1, 93);
+      start_channel(0, 90);
+      start_channel(1, 92);
+      #3us;
+      resync(1);
+      wait_link(1, 1'b0, 50, seen);
+      wait_link(1, 1'b1, 100, up);
+      write_hold = 1'b0;
+      wait_irq(32'h3 | (32'h3 << LINKS), 200, seen);
+
+      ring_write(16'h0001, 32'h00FF_FFFF);
+      start_channel(LINKS + 1, 95);
+      start_channel(1, 94);
+      wait_irq(32'h2 | (32'h2 << LINKS), 200, seen);
+      ring_read(16'h0101 + 16'(8 * (LINKS + 1)), status);
+      check(up && seen && status[3:0] == 4'b0010 && wrong_words(40'hF200, 40'h7200, 8) == 0,
+            $sformatf("move after a restart holds only new words (first %h)", word_at(40'hF200)));
+    end
+
     check(ring_worst <= 8, $sformatf("ring answers within 8 cycles (worst %0d)", ring_worst));
     check(errors == 0, "AXI and ring protocol");
 
@@ -589,7 +884,7 @@ module top_smoke_tb;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $display("FAIL  watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
