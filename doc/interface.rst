@@ -347,7 +347,14 @@ still take effect.
 An enabled route takes every word that arrives on RX_LINK and sends it on
 TX_LINK, unchanged or, with ADD set, as the IEEE 754 binary64 sum of the word
 and the route's operand (round to nearest even, subnormals kept, any NaN result
-given as ``64'h7ff8_0000_0000_0000``). Words keep their order.
+given as ``64'h7ff8_0000_0000_0000``). Words keep their order, and each route
+runs at line rate.
+
+While TX_LINK is down, or its far end takes no words, the words wait in the
+receive buffer of RX_LINK, and the other links of the partition run on. Words
+that the route holds when TX_LINK restarts are sent once it is up again. Only
+words already passed to TX_LINK's partition can be lost, as on a send
+channel. SF_COUNT counts a word when the route takes it from RX_LINK.
 
 7. Shared resources and ordering
 ================================

@@ -294,12 +294,51 @@ W beats do not wait. Words at block ends use half strobes.
 An enabled route takes the words received on one link and sends them on
 another without passing through memory. With ADD set each word passes through
 the IEEE 754 binary64 adder (``scu_fp64_add``, five pipeline stages) together
-with the operand of the route. The route grants an ``rx_credit`` on its receive
-link only for a send credit that it holds on its send link, so a word is not
-held for lack of room. Routes and the send channel of a link share the staging
-credits of that link. The send link of a route is looked up and registered
-while its word waits at the head of the lane, so a routed word can leave one
-cycle after it reaches the head.
+with the operand of the route. Each route owns two entries of one transfer
+each, and room is never shared between routes.
+
+The route holds a send credit on its send link for every transfer in its
+entries or on its way to them, and one more while an entry is free. It grants
+an ``rx_credit`` on its receive link only for that spare credit, so every
+routed transfer finds an entry and a send credit set aside for it. A routed
+transfer therefore leaves the head of its write FIFO lane in the cycle in
+which it reaches it, and the other links of the partition never wait behind
+it. While the send link is down or its far end takes no words, the route
+gets no send credit and grants no ``rx_credit``, and the words wait in the
+receive region of the receive link. Transfers that the route holds when its
+send link restarts stay in its entries and leave with new credits once the
+link is up again. Only transfers already handed to the partition can be
+lost.
+
+Routes and the send channel of a link share the staging credits of that
+link. A route never takes the last credit of a send channel that asks for
+one, and a route that is disabled, or whose send link is changed, sends the
+transfers it holds and returns its other credits.
+
+The adder takes one word per core cycle from the entries, round-robin between
+routes and oldest first within a route, and writes each sum back into the
+half it came from. Forwarded transfers go to the partition ports in cycles
+without read data. The following table gives the loop of a route in core
+cycles, from the grant of an ``rx_credit`` to the next grant, with a
+two-word transfer waiting in the receive staging FIFO.
+
+=====  ==============================================  ===========
+No.    Stage                                           Core cycles
+=====  ==============================================  ===========
+1      Credit to the transfer at the top (section      4
+       6.3)
+2      Lane entry and head                             1
+3      Take into an entry, send credit for the next    1
+       transfer
+4      Next ``rx_credit`` grant                        0 to 2
+Total                                                  6 to 8
+=====  ==============================================  ===========
+
+An entry is busy from the take to the forward, about 3 core cycles plain and
+10 with ADD, plus any wait for a cycle without read data. At line rate a link
+delivers one two-word transfer per 14 core cycles, so the credit loop and the
+two entries keep every route at line rate, 20 M words/s, with ADD or without.
+Four adding routes at line rate use 8 of every 14 adder slots (57%).
 
 5.4 Register ring node
 ----------------------
