@@ -617,6 +617,7 @@ module scu_tb;
       check_counter(l, LINK_SEQ_DROPS, 0, "SEQ_DROPS");
       check_counter(l, LINK_FULL_DROPS, 0, "FULL_DROPS");
       check_counter(l, LINK_RESENDS, 0, "RESENDS");
+      check_counter(l, LINK_ACK_ONLY, far_ack_only_raw[l], "ACK_ONLY");
     end
 
     // Counters cleared one at a time, the others of the link kept
