@@ -1040,7 +1040,9 @@ Run                      Content
                          of its partition stream in both directions, then all twelve
                          receive channels armed with eight far ends silent. Prints
                          ``FIGURE silent_rx_line_rate_pct``.
-``+test=slow_memory``    read latency of 29 core cycles, line rate held
+``+test=slow_memory``    read latency of 29 core cycles, line rate held. Before the
+                         moves each route takes a spare staging credit of one send
+                         link, then of another, and gives both back.
 ``+test=ordering``       the cases of the SCU interface, section 7, then ring reads and
                          writes of the descriptor memory and registers while eight
                          send channels fetch back to back, each answered within 8

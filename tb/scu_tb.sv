@@ -573,6 +573,17 @@ module scu_tb;
     core_span   = core_cycle - core_start;
   endtask
 
+  // Each route takes a spare staging credit of one send link, then of a
+  // second, and must give both back. At the slow memory's latency a link
+  // short of one credit falls to about two thirds of line rate.
+  task automatic lend_send_credits();
+    for (int step = 0; step < 3; step++)
+      for (int r = 0; r < 4; r++) begin
+        ref_model.set_route(r, step < 2, 0, r, (step == 0) ? 4 + r : 8 + r, 64'h0);
+        u_ring.write(route_addr(r, 0), ref_model.route_control(r));
+      end
+  endtask
+
   task automatic test_workload(int latency, bit slow);
     longint read_beats;
     longint write_beats;
@@ -584,6 +595,8 @@ module scu_tb;
     axi_write_latency = slow ? 16 : 4;
     void'($value$plusargs("read_latency=%d", axi_read_latency));
     bring_up();
+    if (slow)
+      lend_send_credits();
 
     for (int l = 0; l < LINKS; l++)
       write_descriptor(l, send_region(l), 64, WORKLOAD_WORDS / 64, 1024);
