@@ -678,7 +678,9 @@ module scu_tb;
   // Errors: bad CRC, lost and repeated packets, damaged acknowledge-only packets
   // ---------------------------------------------------------------------------
 
-  localparam int CLEAR_LINKS [3] = '{0, 4, 5};
+  localparam int CLEAR_LINKS        [3] = '{0, 4, 5};
+  localparam int RESEND_LINKS       [2] = '{5, 6};
+  localparam int RESEND_DESCRIPTORS [2] = '{30, 33};
 
   // The SCU resends once the far end has missed its acknowledge
   task automatic wait_resent(int link, int old, real limit_us);
@@ -706,6 +708,7 @@ module scu_tb;
   endtask
 
   task automatic test_errors();
+    int     link;
     int     drops;
     longint slow_resend;
     longint fast_resend;
@@ -719,6 +722,7 @@ module scu_tb;
     end
     write_descriptor(30, send_region(5) + 40'h8000, 1, 1, 0);
     write_descriptor(31, receive_region(4), 6, 1, 0);
+    write_descriptor(33, send_region(6) + 40'h8000, 1, 1, 0);
 
     // Damage towards the SCU on links 0 to 2, from the SCU on link 3
     inject(SEND_CORRUPT, 0, 5);
@@ -750,16 +754,20 @@ module scu_tb;
     start_receive(9, LINKS + 9);
     far_send(9, 40);
 
-    // A lost final acknowledge from the far end, link 5, at two values of
-    // RESEND_TIMEOUT: the resend comes later by exactly their difference
-    resend_interval(5, 30, 200, slow_resend);
-    resend_interval(5, 30, 100, fast_resend);
-    if ($test$plusargs("verbose"))
-      $display("link 5 resent after %0d and %0d link cycles", slow_resend, fast_resend);
-    if (slow_resend - fast_resend != (flip_expectation ? 99 : 100))
-      fail($sformatf("link 5 resent after %0d link cycles at RESEND_TIMEOUT 200, %0d at 100",
-                     slow_resend, fast_resend));
-    u_ring.write(link_addr(5, LINK_CONTROL), 32'd200);
+    // A lost final acknowledge from the far end, on links 5 and 6, at two
+    // values of RESEND_TIMEOUT: the resend comes later by exactly their
+    // difference
+    foreach (RESEND_LINKS[i]) begin
+      link = RESEND_LINKS[i];
+      resend_interval(link, RESEND_DESCRIPTORS[i], 200, slow_resend);
+      resend_interval(link, RESEND_DESCRIPTORS[i], 100, fast_resend);
+      if ($test$plusargs("verbose"))
+        $display("link %0d resent after %0d and %0d link cycles", link, slow_resend, fast_resend);
+      if (slow_resend - fast_resend != (flip_expectation ? 99 : 100))
+        fail($sformatf("link %0d resent after %0d link cycles at RESEND_TIMEOUT 200, %0d at 100",
+                       link, slow_resend, fast_resend));
+      u_ring.write(link_addr(link, LINK_CONTROL), 32'd200);
+    end
     start_send(5, 5);
 
     // A lost acknowledge-only packet from the SCU and a data packet with
@@ -791,6 +799,7 @@ module scu_tb;
     check_counter(4, LINK_RX_PACKETS, 6, "RX_PACKETS");
     check_counter_at_least(4, LINK_ACK_ONLY, 7, "ACK_ONLY");
     check_counter_at_least(5, LINK_RESENDS, 1, "RESENDS");
+    check_counter(6, LINK_RESENDS, 2, "RESENDS");
     for (int l = 1; l < 5; l++)
       check_counter(l, LINK_CRC_ERRORS, 0, "CRC_ERRORS");
     check_counter(5, LINK_CRC_ERRORS, 2, "CRC_ERRORS");
