@@ -2211,6 +2211,12 @@ module scu_tb;
     check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS kept through a link reset");
     check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS kept through a link reset");
 
+    // Every acknowledge-only packet since bring-up is counted once, the
+    // confirmations of both restarts included
+    link_cycles(50);
+    for (int l = 0; l < LINKS; l++)
+      check_counter(l, LINK_ACK_ONLY, far_ack_only_raw[l], "ACK_ONLY kept through a link reset");
+
     // Core side reset alone
     three_each_way(COUNT_LINK, 98, 40'h6_0000, "three more words each way");
     pulse_core_reset(LONG_RESET, "after a core reset");
