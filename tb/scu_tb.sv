@@ -2211,8 +2211,8 @@ module scu_tb;
     check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS kept through a link reset");
     check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS kept through a link reset");
 
-    // Every acknowledge-only packet since bring-up is counted once, the
-    // confirmations of both restarts included
+    // Every acknowledge-only packet since bring-up is counted once, restart
+    // confirmations included
     link_cycles(50);
     for (int l = 0; l < LINKS; l++)
       check_counter(l, LINK_ACK_ONLY, far_ack_only_raw[l], "ACK_ONLY kept through a link reset");
