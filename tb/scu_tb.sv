@@ -573,6 +573,17 @@ module scu_tb;
     core_span   = core_cycle - core_start;
   endtask
 
+  // Each route takes a spare staging credit of one send link, then of a
+  // second, and must give both back. At the slow memory's latency a link
+  // short of one credit falls to about two thirds of line rate.
+  task automatic lend_send_credits();
+    for (int step = 0; step < 3; step++)
+      for (int r = 0; r < 4; r++) begin
+        ref_model.set_route(r, step < 2, 0, r, (step == 0) ? 4 + r : 8 + r, 64'h0);
+        u_ring.write(route_addr(r, 0), ref_model.route_control(r));
+      end
+  endtask
+
   task automatic test_workload(int latency, bit slow);
     longint read_beats;
     longint write_beats;
@@ -584,6 +595,8 @@ module scu_tb;
     axi_write_latency = slow ? 16 : 4;
     void'($value$plusargs("read_latency=%d", axi_read_latency));
     bring_up();
+    if (slow)
+      lend_send_credits();
 
     for (int l = 0; l < LINKS; l++)
       write_descriptor(l, send_region(l), 64, WORKLOAD_WORDS / 64, 1024);
@@ -617,6 +630,7 @@ module scu_tb;
       check_counter(l, LINK_SEQ_DROPS, 0, "SEQ_DROPS");
       check_counter(l, LINK_FULL_DROPS, 0, "FULL_DROPS");
       check_counter(l, LINK_RESENDS, 0, "RESENDS");
+      check_counter(l, LINK_ACK_ONLY, far_ack_only_raw[l], "ACK_ONLY");
     end
 
     // Counters cleared one at a time, the others of the link kept
@@ -664,7 +678,9 @@ module scu_tb;
   // Errors: bad CRC, lost and repeated packets, damaged acknowledge-only packets
   // ---------------------------------------------------------------------------
 
-  localparam int CLEAR_LINKS [3] = '{0, 4, 5};
+  localparam int CLEAR_LINKS        [3] = '{0, 4, 5};
+  localparam int RESEND_LINKS       [2] = '{5, 6};
+  localparam int RESEND_DESCRIPTORS [2] = '{30, 33};
 
   // The SCU resends once the far end has missed its acknowledge
   task automatic wait_resent(int link, int old, real limit_us);
@@ -692,6 +708,7 @@ module scu_tb;
   endtask
 
   task automatic test_errors();
+    int     link;
     int     drops;
     longint slow_resend;
     longint fast_resend;
@@ -705,6 +722,7 @@ module scu_tb;
     end
     write_descriptor(30, send_region(5) + 40'h8000, 1, 1, 0);
     write_descriptor(31, receive_region(4), 6, 1, 0);
+    write_descriptor(33, send_region(6) + 40'h8000, 1, 1, 0);
 
     // Damage towards the SCU on links 0 to 2, from the SCU on link 3
     inject(SEND_CORRUPT, 0, 5);
@@ -736,16 +754,20 @@ module scu_tb;
     start_receive(9, LINKS + 9);
     far_send(9, 40);
 
-    // A lost final acknowledge from the far end, link 5, at two values of
-    // RESEND_TIMEOUT: the resend comes later by exactly their difference
-    resend_interval(5, 30, 200, slow_resend);
-    resend_interval(5, 30, 100, fast_resend);
-    if ($test$plusargs("verbose"))
-      $display("link 5 resent after %0d and %0d link cycles", slow_resend, fast_resend);
-    if (slow_resend - fast_resend != (flip_expectation ? 99 : 100))
-      fail($sformatf("link 5 resent after %0d link cycles at RESEND_TIMEOUT 200, %0d at 100",
-                     slow_resend, fast_resend));
-    u_ring.write(link_addr(5, LINK_CONTROL), 32'd200);
+    // A lost final acknowledge from the far end, on links 5 and 6, at two
+    // values of RESEND_TIMEOUT: the resend comes later by exactly their
+    // difference
+    foreach (RESEND_LINKS[i]) begin
+      link = RESEND_LINKS[i];
+      resend_interval(link, RESEND_DESCRIPTORS[i], 200, slow_resend);
+      resend_interval(link, RESEND_DESCRIPTORS[i], 100, fast_resend);
+      if ($test$plusargs("verbose"))
+        $display("link %0d resent after %0d and %0d link cycles", link, slow_resend, fast_resend);
+      if (slow_resend - fast_resend != (flip_expectation ? 99 : 100))
+        fail($sformatf("link %0d resent after %0d link cycles at RESEND_TIMEOUT 200, %0d at 100",
+                       link, slow_resend, fast_resend));
+      u_ring.write(link_addr(link, LINK_CONTROL), 32'd200);
+    end
     start_send(5, 5);
 
     // A lost acknowledge-only packet from the SCU and a data packet with
@@ -777,6 +799,7 @@ module scu_tb;
     check_counter(4, LINK_RX_PACKETS, 6, "RX_PACKETS");
     check_counter_at_least(4, LINK_ACK_ONLY, 7, "ACK_ONLY");
     check_counter_at_least(5, LINK_RESENDS, 1, "RESENDS");
+    check_counter(6, LINK_RESENDS, 2, "RESENDS");
     for (int l = 1; l < 5; l++)
       check_counter(l, LINK_CRC_ERRORS, 0, "CRC_ERRORS");
     check_counter(5, LINK_CRC_ERRORS, 2, "CRC_ERRORS");
@@ -2187,6 +2210,12 @@ module scu_tb;
                      RENUMBER_LINK, far_request_number[RENUMBER_LINK]));
     check_counter(COUNT_LINK, LINK_TX_PACKETS, 3, "TX_PACKETS kept through a link reset");
     check_counter(COUNT_LINK, LINK_RX_PACKETS, 3, "RX_PACKETS kept through a link reset");
+
+    // Every acknowledge-only packet since bring-up is counted once, restart
+    // confirmations included
+    link_cycles(50);
+    for (int l = 0; l < LINKS; l++)
+      check_counter(l, LINK_ACK_ONLY, far_ack_only_raw[l], "ACK_ONLY kept through a link reset");
 
     // Core side reset alone
     three_each_way(COUNT_LINK, 98, 40'h6_0000, "three more words each way");
