@@ -73,7 +73,45 @@ set cells_before [llength [$block getInsts]]
 # buffer of their own before the timing repair (eco_lib.tcl).
 set clock_buffers [split_far_clock_pins $block 0.22]
 
+# Registers whose output net is within 40 fF of the 300 fF limit get a
+# buffer beside them that takes every load. repair_design leaves a routed
+# register net as it is, and the reroute of a round can add the last
+# femtofarads: R55's first partition left next_seq_q[0] of link 1 at 330 fF
+# and a send FIFO entry bit that runs to an output port at 304 fF. The
+# design limit is lowered for the report only, and then set far above the
+# cells' own limits, which then apply.
+proc buffer_loaded_registers {block report} {
+  set_max_capacitance 0.26 [current_design]
+  report_check_types -max_capacitance -violators > $report
+  set_max_capacitance 10.0 [current_design]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+
+  set buffered 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [find_iterm $block $pin]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [sta_name $other]]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {![llength $loads] || !$found} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_register_buffer_$buffered -net_name eco_register_net_$buffered
+    incr buffered
+  }
+  return $buffered
+}
+
 unset_case_analysis [get_ports scan_en]
+set register_buffers [buffer_loaded_registers $block $reports/${name}_registers.rpt]
 repair_design
 set upsized [upsize_overloaded $block $reports/${name}_overloaded.rpt]
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
@@ -146,6 +184,7 @@ set violations [route_markers $reports/${name}_drc.rpt]
 set summary [open $reports/${name}_summary.rpt w]
 puts $summary [format "%-22s %10d" "cells added" $cells_added]
 puts $summary [format "%-22s %10d" "drivers upsized" $upsized]
+puts $summary [format "%-22s %10d" "register buffers" $register_buffers]
 puts $summary [format "%-22s %10d" "clock buffers" $clock_buffers]
 puts $summary [format "%-22s %10d" "nets rerouted" $rerouted]
 puts $summary [format "%-22s %10d" "stale routes renewed" $stale_guides]
