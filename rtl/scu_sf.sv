@@ -161,8 +161,8 @@ module scu_sf
     for (int r = 0; r < ROUTES; r++) begin
       take_credit[r] = want_credit[r] && |(tx_select[r] & credit_spare);
       give[r]        = give_credit[r];
-      for (int s = 0; s < r; s++) begin
-        if (tx_link[s] == tx_link[r]) begin
+      for (int s = 0; s < ROUTES; s++) begin
+        if (s < r && tx_link[s] == tx_link[r]) begin
           take_credit[r] = take_credit[r] && !want_credit[s];
           give[r]        = give[r] && !give_credit[s];
         end
@@ -243,31 +243,40 @@ module scu_sf
   logic [3:0]                         issue_tag;
   logic [LATENCY-1:0][3:0]            pipe_tag;
 
+  logic [3:0] issue_terms [ROUTES*ROOM];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid  <= 1'b0;
-      issue_route  <= '0;
-      issue_select <= '0;
+      issue_valid <= 1'b0;
+      issue_route <= '0;
     end else begin
       issue_valid <= |add_request;
       issue_route <= add_grant;
-      for (int r = 0; r < ROUTES; r++) begin
-        for (int e = 0; e < ROOM; e++) begin
+    end
+  end
+
+  // Per-entry terms are built in generate loops, so that every index into
+  // the multi-dimensional selects is constant
+  for (genvar r = 0; r < ROUTES; r++) begin : g_issue
+    for (genvar e = 0; e < ROOM; e++) begin : g_entry
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          issue_select[r][e] <= 2'b00;
+        end else begin
           issue_select[r][e][0] <= add_grant[r] && add_entry[r] == 1'(e) && !add_high[r];
           issue_select[r][e][1] <= add_grant[r] && add_entry[r] == 1'(e) && add_high[r];
         end
       end
+
+      assign issue_terms[r*ROOM + e] = ({4{issue_select[r][e][0]}} & 4'({2'(r), 1'(e), 1'b0}))
+                                     | ({4{issue_select[r][e][1]}} & 4'({2'(r), 1'(e), 1'b1}));
     end
   end
 
   always_comb begin
     issue_tag = '0;
-    for (int r = 0; r < ROUTES; r++) begin
-      for (int e = 0; e < ROOM; e++) begin
-        for (int h = 0; h < 2; h++) begin
-          issue_tag = issue_tag | ({4{issue_select[r][e][h]}} & 4'({2'(r), 1'(e), 1'(h)}));
-        end
-      end
+    for (int i = 0; i < ROUTES*ROOM; i++) begin
+      issue_tag = issue_tag | issue_terms[i];
     end
   end
 
@@ -386,15 +395,23 @@ module scu_sf
 
   // Operands from registered selects, so that no arbiter sits in front of
   // the adder's first stage
+  logic [63:0] operand_terms [ROUTES*ROOM];
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_operand
+    for (genvar e = 0; e < ROOM; e++) begin : g_entry
+      assign operand_terms[r*ROOM + e] = ({64{issue_select[r][e][0]}} & low[r][e])
+                                       | ({64{issue_select[r][e][1]}} & high[r][e]);
+    end
+  end
+
   always_comb begin
     adder_a = '0;
     adder_b = '0;
     for (int r = 0; r < ROUTES; r++) begin
       adder_b = adder_b | ({64{issue_route[r]}} & route_operand[r]);
-      for (int e = 0; e < ROOM; e++) begin
-        adder_a = adder_a | ({64{issue_select[r][e][0]}} & low[r][e])
-                          | ({64{issue_select[r][e][1]}} & high[r][e]);
-      end
+    end
+    for (int i = 0; i < ROUTES*ROOM; i++) begin
+      adder_a = adder_a | operand_terms[i];
     end
   end
 
@@ -445,16 +462,28 @@ module scu_sf
   logic         send_second;
   logic [127:0] send_data;
 
+  logic         send_picked [ROUTES*ROOM];
+  logic         send_seconds [ROUTES*ROOM];
+  logic [127:0] send_terms [ROUTES*ROOM];
+
+  for (genvar r = 0; r < ROUTES; r++) begin : g_send
+    for (genvar e = 0; e < ROOM; e++) begin : g_entry
+      assign send_picked[r*ROOM + e]  = pick[r] && first[r] == 1'(e);
+      assign send_seconds[r*ROOM + e] = send_picked[r*ROOM + e] && second[r][e];
+      assign send_terms[r*ROOM + e]   = {128{send_picked[r*ROOM + e]}} & {high[r][e], low[r][e]};
+    end
+  end
+
   always_comb begin
     send_tx     = '0;
     send_second = 1'b0;
     send_data   = '0;
     for (int r = 0; r < ROUTES; r++) begin
       send_tx = send_tx | ({4{pick[r]}} & tx_link[r]);
-      for (int e = 0; e < ROOM; e++) begin
-        send_second = send_second | (pick[r] && first[r] == 1'(e) && second[r][e]);
-        send_data   = send_data | ({128{pick[r] && first[r] == 1'(e)}} & {high[r][e], low[r][e]});
-      end
+    end
+    for (int i = 0; i < ROUTES*ROOM; i++) begin
+      send_second = send_second | send_seconds[i];
+      send_data   = send_data | send_terms[i];
     end
   end
 
