@@ -468,15 +468,25 @@ module tb_link_pair;
     report("lone word", ok && errors() == 0 && u_end_b.singles[2] == singles_before + 1,
            "delivered with mask 2'b01");
 
-    // Receive stall on B link 0, long enough to fill its region
-    u_end_b.rx_enable[0] = 1'b0;
+    // Receive stall on every link of B, long enough to fill the regions. A
+    // sends one-word transfers, so that each mover takes an entry while it
+    // still writes the word before, up to the last free word of its queue.
+    for (int i = 0; i < 3; i++) begin
+      u_end_b.rx_enable[i] = 1'b0;
+      u_end_a.single[i]    = 1'b1;
+    end
     fork
       begin
         repeat (3000) @(posedge clk_link);
-        u_end_b.rx_enable[0] = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+          u_end_b.rx_enable[i] = 1'b1;
+        end
       end
     join_none
     send_all(300, 60000, ok);
+    for (int i = 0; i < 3; i++) begin
+      u_end_a.single[i] = 1'b0;
+    end
     reg_access(1, 0, 6'd6, 32'd0, value);
     report("receive stall", ok && errors() == 0 && value > 0,
            $sformatf("B link 0 FULL_DROPS %0d, words in order", value));
