@@ -168,6 +168,15 @@ R52     008a0f4     both        make signoff  +0.100 / +0.114 /       0         
 R53     b41dd92     scu         trunk rounds  +0.095 / +0.114 /       0            +0.031 ns    0           0      as R47; trunks 0 of 1,802;   ``r53_trunk_rounds_signoff.rst``
                                 and sign-off  +21.763 (sign-off,                                                   SIGNOFF PASS scu
                                               flat)
+R54     757d7bd     both        bench cases,  -                       -            -            -           -      recovery run fails on the    ``r54_recovery_faults.rst``
+                                crossings                                                                          frozen RTL, passes after
+                                                                                                                   the mends; crossings entry
+                                                                                                                   likewise
+R55     a3b2cb1     scu_link    layout, ECO,  +0.159 (sign-off)       0            +0.030 ns    0           0      562,419 um2, 56.3%;          ``r55_link_recovery_layout.rst``
+                                sign-off                                                                           SIGNOFF PASS scu_link
+R56     757d7bd     scu         tree, global  -1.113 / +0.548 /       -27.6 ns     +0.017 ns    9,142       -      1.38 mm2, about 63% of       ``r56_top_layout_stopped.rst``
+                                route,        +21.471 (tree stage)                              gcells,            the strip
+                                stopped                                                         stopped
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -2,9 +2,9 @@
 .. r54_recovery_faults.rst - reset crossings, routes and stale words after freeze
 .. =============================================================================
 
-=====================================================================
+======================================================================
 R54: reset crossings, store-and-forward routes and stale receive words
-=====================================================================
+======================================================================
 
 1. Cases
 ========
@@ -24,20 +24,20 @@ Counters, core reset        ``TX_PACKETS after a core reset of link 0: register 
                             00000001, expected 00000000``
 RESYNC, short core reset    ``link 5 resynchronized with request number 6 after a short core
                             reset, not 5``
-Short core resets           ``Assertion failed in scu_tb.dut.u_link0.u_regs.g_link[2]
-                            .g_counter[6].u_event_sync.pulse_spacing`` at the 200 ns pulse
+Short core resets           assertion ``pulse_spacing`` failed in counter 6 of link 2 in
+                            partition 0, at the 200 ns pulse
 Route to a link that is     ``link 9 still owes 0 channel and 30 routed words``, SF_COUNT
 down                        reads 0, expected 0x1e
 Route across a restart      ``link 9 still owes 0 channel and 40 routed words``
 of its send link
 Route to a refusing link    ``receive links at 47.5% of line rate beside a route to link 9``
-ADD route in each           ``links at 43.5% of line rate beside an ADD route in each
-partition                   partition``, and far ends resent with no error injected
-Stale receive word          ``receive move of link 4 holds fe4008380000012c at 4000490000, a
-                            word received before the link restarted``
+ADD route in each           ``links at 43.5% of line rate`` beside an ADD route in each
+partition                   partition, and far ends resent with no error injected
+Stale receive word          ``receive move of link 4 holds fe4008380000012c at 4000490000``,
+                            a word received before the link restarted
 ==========================  ==================================================================
 
-With the mends (commits ``a817751`` to ``757d7bd``) every run of the bench
+With the mends (commits ``a817751`` to ``a3b2cb1``) every run of the bench
 passes at both levels, the recovery run included (12 runs, 48 s of
 simulation in all), and coverage passes at both levels.
 

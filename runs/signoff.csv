@@ -26,7 +26,7 @@ scu,wire_length_um,6.11771e+06
 scu_link,bench_ack_latency_cycles,8
 scu_link,bench_axi_read_slot_pct,85.7
 scu_link,bench_axi_write_slot_pct,85.7
-scu_link,bench_cycles,15770
+scu_link,bench_cycles,15921
 scu_link,bench_idle_rx_line_rate_pct,100
 scu_link,bench_line_rate_pct,100
 scu_link,bench_ring_answer_cycles,6
@@ -34,16 +34,16 @@ scu_link,bench_silent_rx_line_rate_pct,100
 scu_link,bench_slow_memory_line_rate_pct,100
 scu_link,bench_steady_end_ns,76381
 scu_link,bench_steady_start_ns,66371
-scu_link,cell_area_um2,552864
+scu_link,cell_area_um2,562419
 scu_link,core_area_um2,1.68362e+06
 scu_link,die_area_um2,1.70744e+06
-scu_link,excepted_endpoints,2604
+scu_link,excepted_endpoints,2710
 scu_link,exceptions,16
-scu_link,hold_slack_ns,0.029279
+scu_link,hold_slack_ns,0.030462
 scu_link,max_delays_ns,7
 scu_link,period_ns,7.142
-scu_link,power_mw,16.5238
-scu_link,setup_slack_ns,0.114482
-scu_link,synth_cells,19293
-scu_link,timed_endpoints,25711
-scu_link,wire_length_um,2.30628e+06
+scu_link,power_mw,17.2896
+scu_link,setup_slack_ns,0.159019
+scu_link,synth_cells,19662
+scu_link,timed_endpoints,26152
+scu_link,wire_length_um,2.33422e+06

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. r56_top_first_layout_stopped.rst - top layout of the mended RTL, stopped
+.. r56_top_layout_stopped.rst - top layout of the mended RTL, stopped
 .. =============================================================================
 
 =================================================================
