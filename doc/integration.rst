@@ -19,7 +19,11 @@ project's own checks, and every figure below comes from that run's
 databases unless a row names another run. ``make integration-figures``
 prints the outline, pin, supply and clock figures again from the databases
 in ``build/``. Release 1.0 is made from these databases (R49); section 8.3
-lists what stays open.
+lists what stays open. The RTL has since changed in its reset crossings and
+store-and-forward routes (SCU specification, sections 3 and 5.3). Its
+partition is rebuilt and signed off (R55), and its top is not yet laid out
+(R56), so release 1.0 and the figures below are of the frozen RTL and are
+to be made again.
 
 ``make views`` builds the hand-off set from the signed-off databases into
 ``build/views/``, one folder for each level, and lists each file with its
