@@ -65,6 +65,12 @@ Shift mode reported 3,690 unlisted crossings on both floorplan databases,
 whose scan chains are not yet stitched. That mode is judged in sign-off on
 the routed database.
 
+The top's entry for ``u_axi_write.m_axi_bready``, the register that
+synthesis merged with ``core_ready``, now stands under the synchroniser
+scheme with the ring node's ``u_core_ready_sync.stage1_q`` as its ``to``.
+``signoff run --only crossings`` on the top's placed database of R56 passed
+10 of 10 items.
+
 3. Unit tests
 =============
 
