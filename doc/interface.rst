@@ -293,8 +293,8 @@ Offset         Name             Type  Fields
 RC counters are 32 bits, wrap, and are cleared by any write. An event in the
 cycle of the clearing write is lost. RESEND_TIMEOUT must be changed only while
 the link sends nothing, because it crosses to ``clk_link`` as a static value.
-Values below 16 act as 16. Two RESYNC writes to one link must be at least 5
-core cycles apart.
+Values below 16 act as 16. Two RESYNC writes to one link must be at least
+four ``clk_link`` cycles apart.
 
 5. Descriptors
 ==============

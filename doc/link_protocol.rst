@@ -360,7 +360,7 @@ The register port runs on ``clk_core``. ``reg_req`` is a one-cycle request with
 ``reg_write``, ``reg_addr`` and ``reg_wdata``, and ``reg_ack`` is a one-cycle
 pulse exactly two core cycles after ``reg_req`` at the pins, with ``reg_rdata``
 valid in the same cycle (0 for a write). Two writes of 1 to ``RESYNC`` of one
-link must be at least 5 core cycles apart.
+link must be at least four ``clk_link`` cycles apart.
 
 Link i occupies word addresses 16i to 16i+8. Every other address reads 0 and
 ignores writes. In the following table, which gives the registers of one link,

@@ -144,7 +144,7 @@ design.
    of a side changes between its own clock edges. A side clears its pointer
    or toggle only once it sees the other side in reset through a two-flop
    synchronizer, because the other side would otherwise sample a jump of
-   several bits. It is released only after that clear, and while the other
+   several bits. It is released only after that clear, and not while the other
    side has caught a reset that it has not yet cleared, so that neither side
    runs before both are clear. A pulse crossing compares its third and fourth
    destination stages, so that a toggle moved by a reset of the source is
