@@ -312,23 +312,26 @@ the IEEE 754 binary64 adder (``scu_fp64_add``, five pipeline stages) together
 with the operand of the route. Each route owns two entries of one transfer
 each, and room is never shared between routes.
 
-The route holds a send credit on its send link for every transfer in its
-entries or on its way to them, and one more while an entry is free. It grants
-an ``rx_credit`` on its receive link only for that spare credit, so every
-routed transfer finds an entry and a send credit set aside for it. A routed
-transfer therefore leaves the head of its write FIFO lane in the cycle in
-which it reaches it, and the other links of the partition never wait behind
-it. While the send link is down or its far end takes no words, the route
-gets no send credit and grants no ``rx_credit``, and the words wait in the
-receive region of the receive link. Transfers that the route holds when its
-send link restarts stay in its entries and leave with new credits once the
-link is up again. Only transfers already handed to the partition can be
-lost.
+The route grants an ``rx_credit`` on its receive link only for a free entry,
+one transfer at a time, so every routed transfer finds an entry set aside for
+it. A routed transfer therefore leaves the head of its write FIFO lane in the
+cycle in which it reaches it, and the other links of the partition never wait
+behind it. The route takes a send credit of its send link for each transfer in
+its entries, in the cycle of the take when one is spare, and holds no credit
+while its entries are empty. An enabled route with nothing to forward thus
+leaves every staging credit of its send link to that link's send channel.
+
+While the send link is down the route grants no ``rx_credit``. While the far
+end of the send link takes no words, the entries stay full and the route
+grants none. In both cases the words wait in the receive region of the
+receive link. Transfers that the route holds when its send link restarts stay
+in its entries and leave with new credits once the link is up again. Only
+transfers already handed to the partition can be lost.
 
 Routes and the send channel of a link share the staging credits of that
 link. A route never takes the last credit of a send channel that asks for
 one, and a route that is disabled, or whose send link is changed, sends the
-transfers it holds and returns its other credits.
+transfers it holds.
 
 The adder takes one word per core cycle from the entries, round-robin between
 routes and oldest first within a route, and writes each sum back into the
@@ -343,16 +346,16 @@ No.    Stage                                           Core cycles
 1      Credit to the transfer at the top (section      4
        6.3)
 2      Lane entry and head                             1
-3      Take into an entry, send credit for the next    1
-       transfer
+3      Take into an entry and its send credit          1
 4      Next ``rx_credit`` grant                        0 to 2
 Total                                                  6 to 8
 =====  ==============================================  ===========
 
 An entry is busy from the take to the forward, about 3 core cycles plain and
-10 with ADD, plus any wait for a cycle without read data. At line rate a link
-delivers one two-word transfer per 14 core cycles, so the credit loop and the
-two entries keep every route at line rate, 20 M words/s, with ADD or without.
+10 with ADD, plus any wait for a send credit or for a cycle without read data.
+At line rate a link delivers one two-word transfer per 14 core cycles, so the
+credit loop and the two entries keep every route at line rate, 20 M words/s,
+with ADD or without.
 Four adding routes at line rate use 8 of every 14 adder slots (57%).
 
 5.4 Register ring node
@@ -1041,8 +1044,12 @@ Run                      Content
                          receive channels armed with eight far ends silent. Prints
                          ``FIGURE silent_rx_line_rate_pct``.
 ``+test=slow_memory``    read latency of 29 core cycles, line rate held. Before the
-                         moves each route takes a spare staging credit of one send
-                         link, then of another, and gives both back.
+                         moves each route is enabled on one send link, moved to
+                         another and disabled, and none may keep a staging credit.
+                         Then a route in each partition whose receive link gets no
+                         words, beside a 500-word send move on its send link, which
+                         must keep line rate. Prints
+                         ``FIGURE idle_route_send_rate_pct``.
 ``+test=ordering``       the cases of the SCU interface, section 7, then ring reads and
                          writes of the descriptor memory and registers while eight
                          send channels fetch back to back, each answered within 8

@@ -481,7 +481,6 @@ module scu
   logic [LINKS-1:0]          read_error;
   logic [LINKS-1:0]          reads_idle;
   logic [LINKS-1:0]          route_take;
-  logic [LINKS-1:0]          route_return;
   logic [LINKS-1:0]          credit_spare;
   logic [LINKS-1:0]          credit_loaded;
   logic [LINKS-1:0]          send_base_load;
@@ -560,7 +559,7 @@ module scu
     .read_error      (read_error),
     .reads_idle      (reads_idle),
     .link_up         (links_up),
-    .tx_credit       (tx_credits | route_return),
+    .tx_credit       (tx_credits),
     .tx_credit_ahead (tx_credits_ahead),
     .route_take      (route_take),
     .forward_idle    (1'b1),
@@ -824,9 +823,7 @@ module scu
     .link_up       (links_up),
     .credit_spare  (credit_spare),
     .credit_loaded (credit_loaded),
-    .credit_ahead  (tx_credits_ahead),
     .route_take    (route_take),
-    .route_return  (route_return),
     .read_valid    (read_port_valid),
     .read_link     (read_port_link),
     .read_mask     (read_port_mask),

@@ -31,9 +31,7 @@ module scu_sf
   input  logic [LINKS-1:0]              link_up,
   input  logic [LINKS-1:0]              credit_spare,
   input  logic [LINKS-1:0]              credit_loaded,
-  input  logic [LINKS-1:0]              credit_ahead,
   output logic [LINKS-1:0]              route_take,
-  output logic [LINKS-1:0]              route_return,
 
   // Read data towards the partition ports
   input  logic [PARTITIONS-1:0]         read_valid,
@@ -115,16 +113,13 @@ module scu_sf
   logic [ROUTES-1:0][ROOM-1:0]   complete;
   logic [ROUTES-1:0][1:0]        filled;
   logic [ROUTES-1:0][1:0]        occupied;
-  logic [ROUTES-1:0][1:0]        need;
   logic [ROUTES-1:0]             steady;
   logic [ROUTES-1:0]             empty;
   logic [ROUTES-1:0]             take;
   logic [ROUTES-1:0]             tx_loaded;
   logic [ROUTES-1:0]             tx_open;
   logic [ROUTES-1:0]             want_credit;
-  logic [ROUTES-1:0]             give_credit;
   logic [ROUTES-1:0]             take_credit;
-  logic [ROUTES-1:0]             give;
   logic [ROUTES-1:0]             rx_want;
   logic [ROUTES-1:0]             ready;
   logic [ROUTES-1:0]             send;
@@ -141,47 +136,39 @@ module scu_sf
     assign empty[r]     = held[r] == '0 && valid[r] == '0;
     assign steady[r]    = active[r] && tx_link[r] == route_tx_link[r];
 
-    // Send credits for every transfer held, taken now or on its way, and
-    // one ahead while an entry is free
     assign take[r]     = arrived[r] && !valid[r][next[r]];
     assign occupied[r] = filled[r] + 2'(take[r]);
-    assign need[r]     = !steady[r]             ? occupied[r]
-                       : (occupied[r] == 2'd2)  ? 2'd2
-                       :                          occupied[r] + 2'd1;
 
-    assign want_credit[r] = tx_loaded[r] && held[r] < need[r];
-    assign give_credit[r] = tx_loaded[r] && held[r] > need[r] && !(|(tx_select[r] & credit_ahead));
-    assign rx_want[r]     = steady[r] && tx_loaded[r] && expected[r] == '0 && held[r] > filled[r];
+    // An rx_credit only for a free entry, and a send credit only for a
+    // transfer in an entry. A route with nothing to forward then holds none
+    // of its send link's credits, which that link's send channel needs at
+    // long read latencies.
+    assign want_credit[r] = tx_loaded[r] && held[r] < occupied[r];
+    assign rx_want[r]     = steady[r] && tx_loaded[r] && expected[r] == '0 && occupied[r] < 2'(ROOM);
     assign ready[r]       = complete[r][first[r]] && held[r] != '0 && tx_open[r];
   end
 
-  // A route with the lowest number takes or returns a credit of a send link
-  // that another route shares in the same cycle
+  // A route with the lowest number takes a credit of a send link that
+  // another route shares in the same cycle
   always_comb begin
     for (int r = 0; r < ROUTES; r++) begin
       take_credit[r] = want_credit[r] && |(tx_select[r] & credit_spare);
-      give[r]        = give_credit[r];
       for (int s = 0; s < ROUTES; s++) begin
         if (s < r && tx_link[s] == tx_link[r]) begin
           take_credit[r] = take_credit[r] && !want_credit[s];
-          give[r]        = give[r] && !give_credit[s];
         end
       end
     end
   end
 
-  logic [LINKS-1:0] give_links;
-
   always_comb begin
     route_take  = '0;
     head_pop    = '0;
     credit_want = '0;
-    give_links  = '0;
     for (int r = 0; r < ROUTES; r++) begin
       route_take  = route_take | ({LINKS{take_credit[r]}} & tx_select[r]);
       head_pop    = head_pop | ({PARTITIONS{take[r]}} & rx_part[r]);
       credit_want = credit_want | ({LINKS{rx_want[r]}} & rx_select[r]);
-      give_links  = give_links | ({LINKS{give[r]}} & tx_select[r]);
     end
   end
 
@@ -190,14 +177,12 @@ module scu_sf
   end
 
   // The send link is kept while the route holds a credit or a word, so
-  // that credits are taken and returned on one link
+  // that each credit is spent on the link it came from
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_link      <= '0;
-      held         <= '0;
-      route_return <= '0;
+      tx_link <= '0;
+      held    <= '0;
     end else begin
-      route_return <= give_links;
       for (int r = 0; r < ROUTES; r++) begin
         if (empty[r]) begin
           tx_link[r] <= route_tx_link[r];
@@ -206,7 +191,7 @@ module scu_sf
         if (!tx_loaded[r]) begin
           held[r] <= '0;
         end else begin
-          held[r] <= held[r] + 2'(take_credit[r]) - 2'(send[r]) - 2'(give[r]);
+          held[r] <= held[r] + 2'(take_credit[r]) - 2'(send[r]);
         end
       end
     end
@@ -502,7 +487,7 @@ module scu_sf
   // ===========================================================================
 
   for (genvar r = 0; r < ROUTES; r++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) held[r] <= 2'(ROOM));
+    assert property (@(posedge clk) disable iff (!rst_n) held[r] <= filled[r]);
     assert property (@(posedge clk) disable iff (!rst_n) !(send[r] && held[r] == '0));
 
     // A sum lands only in a half that waits for it

@@ -573,9 +573,9 @@ module scu_tb;
     core_span   = core_cycle - core_start;
   endtask
 
-  // Each route takes a spare staging credit of one send link, then of a
-  // second, and must give both back. At the slow memory's latency a link
-  // short of one credit falls to about two thirds of line rate.
+  // Each route is enabled on one send link, moved to a second and disabled,
+  // and must keep no staging credit of either. At the slow memory's latency a
+  // link short of one credit falls to about two thirds of line rate.
   task automatic lend_send_credits();
     for (int step = 0; step < 3; step++)
       for (int r = 0; r < 4; r++) begin
@@ -672,6 +672,125 @@ module scu_tb;
         fail($sformatf("line rate %0.1f%% with a %0d-cycle read latency", line_rate,
                        axi_read_latency));
     end
+  endtask
+
+  localparam int IDLE_ROUTE_WORDS = 500;
+  localparam int IDLE_ROUTE_SKIP  = 24;
+  localparam int IDLE_ROUTE_DESC  = 100;
+
+  function automatic int idle_route_rx(int p);
+    return LINKS_PER_PART * p;
+  endfunction
+
+  function automatic int idle_route_tx(int p);
+    return LINKS_PER_PART * p + 1;
+  endfunction
+
+  // A route in each partition whose receive link gets no words, beside a send
+  // move on the route's send link. Every read carries two words, and each
+  // send link must keep line rate from its 25th data packet to its last. At
+  // a 29-cycle read latency that takes all three staging credits of the link.
+  task automatic idle_routes_beside_sends();
+    longint      first_cycle [PARTITIONS];
+    longint      last_cycle  [PARTITIONS];
+    int          packets     [PARTITIONS];
+    int          resends     [LINKS];
+    logic [23:0] sends;
+    longint      limit;
+    bit          counted;
+    int          tx;
+    int          gap_percent;
+    real         rate;
+    real         least;
+    string       slow;
+    string       resent;
+
+    // Far ends without gaps while the rate is measured
+    gap_percent     = far_gap_percent;
+    far_gap_percent = 0;
+    clear_irq(ALL_CHANNELS);
+    write_descriptor(IDLE_ROUTE_DESC, send_region(0) + 40'h4_0000, IDLE_ROUTE_WORDS, 1, 0);
+    sends = '0;
+    for (int p = 0; p < PARTITIONS; p++)
+      sends |= channel_bit(idle_route_tx(p));
+    for (int l = 0; l < LINKS; l++)
+      resends[l] = far_resends[l];
+
+    // Routes, plain on even partitions and ADD on odd ones
+    for (int p = 0; p < PARTITIONS; p++) begin
+      set_route(p, 1, p % 2, idle_route_rx(p), idle_route_tx(p), 64'h4000_0000_0000_0000);
+      clear_route_count(p);
+    end
+    core_cycles(300);
+
+    // Data headers on the send links while the moves start
+    for (int p = 0; p < PARTITIONS; p++) begin
+      packets[p]     = 0;
+      first_cycle[p] = 0;
+      last_cycle[p]  = 0;
+    end
+    limit = link_cycle + 10 * IDLE_ROUTE_WORDS + 2000;
+    fork
+      for (int p = 0; p < PARTITIONS; p++)
+        start_send(idle_route_tx(p), IDLE_ROUTE_DESC);
+      while (link_cycle < limit) begin
+        @(negedge clk_link);
+        counted = 1;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          tx = idle_route_tx(p);
+          if (phy_tx_valid[tx] && phy_tx_sop[tx] &&
+              phy_tx_data[16 * tx + 12 +: 4] != SEQ_NONE) begin
+            packets[p]++;
+            if (packets[p] == IDLE_ROUTE_SKIP + 1)
+              first_cycle[p] = link_cycle;
+            last_cycle[p] = link_cycle;
+          end
+          counted &= (packets[p] >= IDLE_ROUTE_WORDS);
+        end
+        if (counted)
+          break;
+      end
+    join
+
+    // Share of line rate on each send link
+    least = 1000.0;
+    slow  = "";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      tx = idle_route_tx(p);
+      if (packets[p] != IDLE_ROUTE_WORDS) begin
+        fail($sformatf("link %0d sent %0d data packets beside an idle route, %0d expected", tx,
+                       packets[p], IDLE_ROUTE_WORDS));
+        rate = 0.0;
+      end else begin
+        rate = 100.0 * 5.0 * real'(IDLE_ROUTE_WORDS - IDLE_ROUTE_SKIP - 1) /
+               real'(last_cycle[p] - first_cycle[p]);
+      end
+      if (rate < 99.0)
+        slow = {slow, $sformatf(" send %0d at %0.1f%%", tx, rate)};
+      least = (rate < least) ? rate : least;
+    end
+    $display("FIGURE idle_route_send_rate_pct %0.1f", least);
+    if (least < 99.0)
+      fail($sformatf("send links at %0.1f%% of line rate beside a route with a silent %s:%s",
+                     least, "receive link in each partition", slow));
+
+    // Moves, routes and far ends afterwards
+    wait_moves(sends, 10.0, "send moves beside idle routes");
+    for (int p = 0; p < PARTITIONS; p++)
+      check_move(idle_route_tx(p), STATUS_DONE);
+    clear_irq(sends);
+    wait_delivered(5.0, "send moves beside idle routes");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_route_count(p, "with a silent receive link");
+      set_route(p, 0, p % 2, idle_route_rx(p), idle_route_tx(p), 64'h0);
+    end
+    resent = "";
+    for (int l = 0; l < LINKS; l++)
+      if (far_resends[l] != resends[l])
+        resent = {resent, $sformatf(" %0d (%0d times)", l, far_resends[l] - resends[l])};
+    if (resent != "")
+      fail($sformatf("far ends resent beside idle routes, with no error injected:%s", resent));
+    far_gap_percent = gap_percent;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2542,7 +2661,10 @@ module scu_tb;
 
     case (test_name)
       "workload":    test_workload(12, 0);
-      "slow_memory": test_workload(29, 1);
+      "slow_memory": begin
+        test_workload(29, 1);
+        idle_routes_beside_sends();
+      end
       "errors":      test_errors();
       "reset_link":  test_reset_link();
       "reset_core":  test_reset_core();
