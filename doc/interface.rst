@@ -195,9 +195,9 @@ Port               Dir    Width  Use
 ``scan_en``        in     1      scan shift enable (shift mode only)
 ``test_mode``      in     1      1 in test: reset synchronizers bypassed, clock gates
                                  enabled
-``scan_in``        in     68     chains 0 to 19 in the top, 20+12p to 31+12p in
+``scan_in``        in     69     chains 0 to 20 in the top, 21+12p to 32+12p in
                                  partition p
-``scan_out``       out    68
+``scan_out``       out    69
 =================  =====  =====  =====================================================
 
 4. Register map

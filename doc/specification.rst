@@ -975,21 +975,21 @@ against which the top's tree is balanced.
 
 The design has full scan. A chain stays inside one level and one clock
 domain, holds about 600 flops at most, and does not end on the first stage of
-a synchronizer. The top has 20 chains and each partition 12, 68 in all. The
+a synchronizer. The top has 21 chains and each partition 12, 69 in all. The
 following table gives the chains and their ports.
 
 ==============================  ======  ==================  ==============================
 Level                           Chains  ``scan_in`` bits    Domains
 ==============================  ======  ==================  ==============================
-``scu``                         20      0 to 19             clk_core, clk_ring
-``scu_link``, ``u_linkp``       12      20+12p to 31+12p    clk_core (0 to 5), clk_link
+``scu``                         21      0 to 20             clk_core, clk_ring
+``scu_link``, ``u_linkp``       12      21+12p to 32+12p    clk_core (0 to 5), clk_link
                                                             (6 to 11)
 ==============================  ======  ==================  ==============================
 
 The chain counts follow the first placed runs. A partition holds about 2,400
 clk_core and 3,160 clk_link flops, so each domain needs six chains to stay
-under 600 flops (five gave 633 in clk_link). The top holds about 10,500
-flops, almost all in clk_core, which need at least 18 chains. In test mode the reset
+under 600 flops (five gave 633 in clk_link). The top holds about 11,800
+flops, almost all in clk_core, which need at least 20 chains. In test mode the reset
 synchronizers are bypassed and the clock gates are enabled. Synchronizers,
 clock gates and SRAMs are instantiated only behind the wrappers
 ``scu_sync``, ``scu_pulse_sync``, ``scu_reset_sync``, ``scu_reset_either``,

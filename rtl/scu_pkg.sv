@@ -13,7 +13,7 @@ package scu_pkg;
 
   // Scan chains
   localparam int LINK_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS  = 20;
+  localparam int TOP_SCAN_CHAINS  = 21;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + PARTITIONS * LINK_SCAN_CHAINS;
 
   // Link packet

@@ -119,10 +119,11 @@ set core_y0    $row_height
 # partitions' north pins.
 set pin_clearance 2.0
 set strip_width   [expr {$core_x1 - $core_x0}]
-# The strip was frozen with the RTL at 151 rows. The count from this netlist
-# is only reported.
+# The strip was frozen with the RTL at 151 rows. The routes' entries of the
+# mended RTL take 158, the most that the die area goal leaves (9,648,694 of
+# 9,650,000 um2). The count from this netlist is only reported.
 set rows_needed   [expr {($routed_area + $macro_area) / $utilization / $strip_width / $row_height}]
-set strip_rows    151
+set strip_rows    158
 set strip_height  [expr {$strip_rows * $row_height}]
 set strip_y0      [expr {$core_y0 + $row_height * ceil(($link_y0 + $link_height + $pin_clearance - $core_y0) / $row_height)}]
 set strip_y1      [expr {$strip_y0 + $strip_height}]

@@ -82,9 +82,12 @@ step_done "antenna diodes"
 # Every gcell over capacity was short of horizontal tracks, in the columns of
 # the supply stacks at the strip's centre, while Metal4 carried 13% and
 # Metal2 34% of their tracks. Metal3, the lower horizontal layer, is
-# therefore held back by 0.15.
+# therefore held back less. With the routes' entries of the mended RTL the
+# columns over partition 2 (x 2,200 to 3,000 um) were still short of
+# horizontal tracks at 0.15 after 50 iterations and at 0.10 after 30 (116
+# overflow), and clear at 0.05 after 9 (R57).
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 

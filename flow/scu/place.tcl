@@ -32,6 +32,64 @@ global_placement -density 0.65 -timing_driven -routability_driven
 step_done "global placement"
 
 # -----------------------------------------------------------------------------
+# Shared tie cells
+# -----------------------------------------------------------------------------
+
+# repair_tie_fanout gives every tied pin a tie cell of its own, about 9,500
+# of them (69,000 um2) for the reset pins of the flops without a reset, and
+# its -max_fanout does not group them. Loads in one 40 um square share one
+# tie cell, up to the fanout limit of 8, placed at their centre.
+set tie_square [ord::microns_to_dbu 40]
+set tie_limit  8
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set key [list $master [expr {[$box xMin] / $tie_square}] [expr {[$box yMin] / $tie_square}]]
+  dict lappend tie_groups $key [list $inst $net [lindex $loads 0]]
+}
+
+set ties_removed 0
+dict for {key members} $tie_groups {
+  for {set first 0} {$first < [llength $members]} {incr first $tie_limit} {
+    set group [lrange $members $first [expr {$first + $tie_limit - 1}]]
+    lassign [lindex $group 0] keep keep_net
+    set x_sum 0
+    set y_sum 0
+    foreach member $group {
+      lassign $member inst net load
+      set box [[$load getInst] getBBox]
+      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$inst eq $keep} continue
+      $load disconnect
+      $load connect $keep_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+    $keep setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+  }
+}
+puts "Shared tie cells: [dict size $tie_groups] squares, $ties_removed tie cells removed"
+step_done "shared tie cells"
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 
@@ -54,8 +112,8 @@ proc clock_source {iterm} {
 }
 
 set max_length 600
-set core_chains 19
-set ring_chain  19
+set core_chains 20
+set ring_chain  20
 set band        20000
 
 set domains [dict create]

@@ -45,10 +45,10 @@ set_load 0.020 [get_ports phy_* -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 
-# Scan ports take the clock of their chain. The top's chains 0 to 18 shift on
-# clk_core and chain 19 on clk_ring, as place.tcl stitches them. Chain 20 + 12p
+# Scan ports take the clock of their chain. The top's chains 0 to 19 shift on
+# clk_core and chain 20 on clk_ring, as place.tcl stitches them. Chain 21 + 12p
 # + k is chain k of partition p, whose chains 6 to 11 shift on clk_link.
-set top_ring_chains {19}
+set top_ring_chains {20}
 set link_side_chains {6 7 8 9 10 11}
 set core_scan_in  {}
 set core_scan_out {}
@@ -56,7 +56,7 @@ set link_scan_in  {}
 set link_scan_out {}
 set ring_scan_in  {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
   if {$chain in $top_ring_chains} {
     lappend ring_scan_in  [get_ports scan_in\[$chain\]]
     lappend ring_scan_out [get_ports scan_out\[$chain\]]
@@ -67,7 +67,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 for {set partition 0} {$partition < 4} {incr partition} {
   for {set local 0} {$local < 12} {incr local} {
-    set chain [expr {20 + 12 * $partition + $local}]
+    set chain [expr {21 + 12 * $partition + $local}]
     if {$local in $link_side_chains} {
       lappend link_scan_in  [get_ports scan_in\[$chain\]]
       lappend link_scan_out [get_ports scan_out\[$chain\]]
