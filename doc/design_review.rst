@@ -361,3 +361,75 @@ The following table gives the three findings in the same form.
        section 2.3).
      - flat timing script of the RTL-freeze pass, which needs the routed
        top (not yet run)
+
+6. Findings of the store-and-forward review
+===========================================
+
+The credit scheme of the store-and-forward routes (specification, section
+5.3), as the send refill mend left it, was reviewed in the same way against
+the specification's sections 3 to 6 and the SCU interface, sections 4.5, 6
+and 7. The route loop of 6 to 8 core cycles, the two entries against 14
+cycles a transfer (busy 3 cycles plain, 10 with ADD and up to 13 with four
+ADD routes), the adder's 8 of 14 slots, the credit counts and a restart of
+the send link were worked through without a fault. The following table gives
+the findings. None of them comes from the send refill mend, and the RTL was
+not changed for them, because that mend was limited to the route's credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A send channel streams on a route's send link at L = 12. Once the
+       send queue is full, one credit returns every 14 cycles, and the
+       channel, which asks for it, takes it (a route never takes the last
+       credit of a requesting channel). The route gets a credit only in the
+       channel's pauses, so it forwards almost nothing until the move ends,
+       and its receive link drops packets once the region is full.
+     - serious
+     - None. Open: the last credit would have to alternate between the
+       channel and the routes.
+     - not covered
+   * - 26
+     - A route is disabled, or its RX_LINK changed, while its rx_credit is
+       outstanding. The partition spends that credit later, and the
+       transfer reaches the receive channel of the link, which may be idle
+       (one word lost), or the route's full entries while another link's
+       transfers wait behind it in the lane.
+     - serious
+     - None. Open: software should resynchronize the receive link after it
+       disables or moves a route.
+     - not covered
+   * - 27
+     - Nine send channels of one-word reads keep read data on the port bus
+       in almost every cycle. Forwarded transfers wait for a cycle without
+       read data, so every route falls far below line rate while they run.
+     - serious
+     - None. Open: each partition port would need a select of its own.
+     - not covered
+   * - 28
+     - Two routes share a send link whose queue is full. The lower-numbered
+       route wins every returned credit, and the other forwards nothing.
+     - minor
+     - None. Open: round-robin between routes of one send link.
+     - not covered
+   * - 29
+     - A route holds transfers for a send link that never comes back up. It
+       keeps that link until its entries are empty, so neither disabling it
+       nor changing TX_LINK frees it short of ``rst_core_n``.
+     - minor
+     - None. Open.
+     - not covered
+   * - 30
+     - Routes at two neighbouring nodes send to each other. Words circulate
+       for ever, and a send channel that feeds the cycle fills every buffer
+       in it.
+     - minor
+     - The SCU interface, section 6.3, states that the routes of the machine
+       must not form a cycle.
+     - not covered

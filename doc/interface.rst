@@ -376,9 +376,11 @@ runs at line rate.
 
 While TX_LINK is down, or its far end takes no words, the words wait in the
 receive buffer of RX_LINK, and the other links of the partition run on. Words
-that the route holds when TX_LINK restarts are sent once it is up again. Only
-words already passed to TX_LINK's partition can be lost, as on a send
-channel. SF_COUNT counts a word when the route takes it from RX_LINK.
+that the route holds when TX_LINK restarts are sent once it is up again. Of
+the words on their way, a restart of TX_LINK loses only those already passed
+to TX_LINK's partition, as on a send channel. SF_COUNT counts a word when the
+route takes it from RX_LINK. The routes of the machine must not form a cycle,
+because words in a cycle of routes never leave it.
 
 7. Shared resources and ordering
 ================================

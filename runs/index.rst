@@ -177,6 +177,9 @@ R55     a3b2cb1     scu_link    layout, ECO,  +0.159 (sign-off)       0         
 R56     757d7bd     scu         tree, global  -1.113 / +0.548 /       -27.6 ns     +0.017 ns    9,142       -      1.38 mm2, about 63% of       ``r56_top_layout_stopped.rst``
                                 route,        +21.471 (tree stage)                              gcells,            the strip
                                 stopped                                                         stopped
+R57     335929d     scu         trials to     -0.365 / +0.555 /       -1.5 ns      +0.018 ns    0 at a       -      1.31 mm2, 55.6% of the       ``r57_top_trials.rst``
+                                tree and      +21.500 (tree stage)                              Metal3 of          158-row strip
+                                global route                                                    0.05
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold
