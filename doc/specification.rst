@@ -316,9 +316,10 @@ The route grants an ``rx_credit`` on its receive link only for a free entry,
 one transfer at a time, so every routed transfer finds an entry set aside for
 it. A routed transfer therefore leaves the head of its write FIFO lane in the
 cycle in which it reaches it, and the other links of the partition never wait
-behind it. The route takes a send credit of its send link for each transfer in
-its entries, in the cycle of the take when one is spare, and holds no credit
-while its entries are empty. An enabled route with nothing to forward thus
+behind it. The head leaves on a registered flag of the route's free entry, so
+that the lane's pop does not wait on the route's state. The route takes a send
+credit of its send link for each transfer in its entries, from the cycle after
+the take when one is spare, and holds no credit while its entries are empty. An enabled route with nothing to forward thus
 leaves every staging credit of its send link to that link's send channel.
 
 While the send link is down the route grants no ``rx_credit``. While the far
@@ -346,13 +347,13 @@ No.    Stage                                           Core cycles
 1      Credit to the transfer at the top (section      4
        6.3)
 2      Lane entry and head                             1
-3      Take into an entry and its send credit          1
+3      Take into an entry                              1
 4      Next ``rx_credit`` grant                        0 to 2
 Total                                                  6 to 8
 =====  ==============================================  ===========
 
-An entry is busy from the take to the forward, about 3 core cycles plain and
-10 with ADD, plus any wait for a send credit or for a cycle without read data.
+An entry is busy from the take to the forward, about 4 core cycles plain and
+11 with ADD, plus any wait for a send credit or for a cycle without read data.
 At line rate a link delivers one two-word transfer per 14 core cycles, so the
 credit loop and the two entries keep every route at line rate, 20 M words/s,
 with ADD or without.

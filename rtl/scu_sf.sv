@@ -58,7 +58,6 @@ module scu_sf
   logic [ROUTES-1:0][PARTITIONS-1:0] rx_part;
   logic [ROUTES-1:0]                 active;
   logic [ROUTES-1:0][1:0]            expected;
-  logic [ROUTES-1:0]                 arrived;
   logic [ROUTES-1:0]                 head_second_r;
   logic [ROUTES-1:0][127:0]          head_data;
   logic [LINKS-1:0][1:0]             link_outstanding;
@@ -78,8 +77,7 @@ module scu_sf
       assign rx_part[r][p] = |rx_select[r][LINKS_PER_PART*p +: LINKS_PER_PART];
     end
 
-    assign active[r]  = |rx_select[r];
-    assign arrived[r] = |(rx_select[r] & link_head);
+    assign active[r] = |rx_select[r];
 
     always_comb begin
       expected[r]     = '0;
@@ -112,10 +110,14 @@ module scu_sf
   logic [ROUTES-1:0][ROOM-1:0]   high_due;
   logic [ROUTES-1:0][ROOM-1:0]   complete;
   logic [ROUTES-1:0][1:0]        filled;
-  logic [ROUTES-1:0][1:0]        occupied;
   logic [ROUTES-1:0]             steady;
   logic [ROUTES-1:0]             empty;
   logic [ROUTES-1:0]             take;
+  logic [ROUTES-1:0][ROOM-1:0]   valid_next;
+  logic [ROUTES-1:0]             free_next;
+  logic [LINKS-1:0]              open_q;
+  logic [LINKS-1:0][1:0]         open_index;
+  logic [LINKS-1:0]              link_open;
   logic [ROUTES-1:0]             tx_loaded;
   logic [ROUTES-1:0]             tx_open;
   logic [ROUTES-1:0]             want_credit;
@@ -136,16 +138,46 @@ module scu_sf
     assign empty[r]     = held[r] == '0 && valid[r] == '0;
     assign steady[r]    = active[r] && tx_link[r] == route_tx_link[r];
 
-    assign take[r]     = arrived[r] && !valid[r][next[r]];
-    assign occupied[r] = filled[r] + 2'(take[r]);
+    assign take[r] = |(rx_select[r] & link_head & link_open);
+
+    for (genvar e = 0; e < ROOM; e++) begin : g_next
+      assign valid_next[r][e] = (take[r] && next[r] == 1'(e)) || (valid[r][e] && !(send[r] && first[r] == 1'(e)));
+    end
+    assign free_next[r] = !valid_next[r][next[r] ^ take[r]];
 
     // An rx_credit only for a free entry, and a send credit only for a
-    // transfer in an entry. A route with nothing to forward then holds none
-    // of its send link's credits, which that link's send channel needs at
-    // long read latencies.
-    assign want_credit[r] = tx_loaded[r] && held[r] < occupied[r];
-    assign rx_want[r]     = steady[r] && tx_loaded[r] && expected[r] == '0 && occupied[r] < 2'(ROOM);
+    // transfer in an entry, taken in the cycle after the take. A route with
+    // nothing to forward then holds none of its send link's credits, which
+    // that link's send channel needs at long read latencies.
+    assign want_credit[r] = tx_loaded[r] && held[r] < filled[r];
+    assign rx_want[r]     = steady[r] && tx_loaded[r] && expected[r] == '0 && filled[r] < 2'(ROOM);
     assign ready[r]       = complete[r][first[r]] && held[r] != '0 && tx_open[r];
+  end
+
+  // The head of a lane leaves for its route on a registered flag of the
+  // route's free entry, so that the lane's pop does not wait on the route's
+  // state across the strip. The flag holds only for the route that it was
+  // made for, so a change of the link's route closes it for one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q     <= '0;
+      open_index <= '0;
+    end else begin
+      for (int l = 0; l < LINKS; l++) begin
+        open_q[l]     <= free_next[route_index[l]];
+        open_index[l] <= route_index[l];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_open
+    assign link_open[l] = open_q[l] && open_index[l] == route_index[l];
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_pop
+    assign head_pop[p] = |(route_hit[LINKS_PER_PART*p +: LINKS_PER_PART]
+                           & link_head[LINKS_PER_PART*p +: LINKS_PER_PART]
+                           & link_open[LINKS_PER_PART*p +: LINKS_PER_PART]);
   end
 
   // A route with the lowest number takes a credit of a send link that
@@ -163,17 +195,23 @@ module scu_sf
 
   always_comb begin
     route_take  = '0;
-    head_pop    = '0;
     credit_want = '0;
     for (int r = 0; r < ROUTES; r++) begin
       route_take  = route_take | ({LINKS{take_credit[r]}} & tx_select[r]);
-      head_pop    = head_pop | ({PARTITIONS{take[r]}} & rx_part[r]);
       credit_want = credit_want | ({LINKS{rx_want[r]}} & rx_select[r]);
     end
   end
 
-  for (genvar r = 0; r < ROUTES; r++) begin : g_count
-    assign route_words[r] = take[r] ? {head_second_r[r], !head_second_r[r]} : 2'd0;
+  // Words counted a cycle after the take, so that the count does not wait
+  // on the lane heads across the strip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_words <= '0;
+    end else begin
+      for (int r = 0; r < ROUTES; r++) begin
+        route_words[r] <= take[r] ? {head_second_r[r], !head_second_r[r]} : 2'd0;
+      end
+    end
   end
 
   // The send link is kept while the route holds a credit or a word, so
@@ -488,6 +526,7 @@ module scu_sf
 
   for (genvar r = 0; r < ROUTES; r++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) held[r] <= filled[r]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(take[r] && valid[r][next[r]]));
     assert property (@(posedge clk) disable iff (!rst_n) !(send[r] && held[r] == '0));
 
     // A sum lands only in a half that waits for it
