@@ -180,6 +180,10 @@ R56     757d7bd     scu         tree, global  -1.113 / +0.548 /       -27.6 ns  
 R57     335929d     scu         trials to     -0.365 / +0.555 /       -1.5 ns      +0.018 ns    0 at a       -      1.31 mm2, 55.6% of the       ``r57_top_trials.rst``
                                 tree and      +21.500 (tree stage)                              Metal3 of          158-row strip
                                 global route                                                    0.05
+R58     335929d     both        make          -1.300 / +0.129 /       -314.1 ns    +0.030 ns    0           -      1.35 mm2, strip 57.3%;       ``r58_top_route_timing.rst``
+                                signoff,      +21.315 (global route                                                SIGNOFF PASS scu_link
+                                stopped in    stage)
+                                top's route
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

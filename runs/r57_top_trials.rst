@@ -94,4 +94,4 @@ are left to recover it, as on the frozen RTL.
 =================
 
 No trial was routed in detail. Metal3 at 0.05 may slow the detailed router,
-which the full run (R58) shows.
+which the full run (R59) shows.
