@@ -9,10 +9,10 @@ VIEWS_RUN     = openroad -exit -no_init -threads 2
 
 # Runs that built and signed off the databases in build/, as the table of
 # runs names them. They go into the manifest and change with each pass.
-LAYOUT_RUN_scu_link  ?= R47
-SIGNOFF_RUN_scu_link ?= R47
-LAYOUT_RUN_scu       ?= R47
-SIGNOFF_RUN_scu      ?= R47
+LAYOUT_RUN_scu_link  ?= R55
+SIGNOFF_RUN_scu_link ?= R59
+LAYOUT_RUN_scu       ?= R59
+SIGNOFF_RUN_scu      ?= R59
 
 # The layouts are brought up to date first unless LAYOUT_DEPS is no, which
 # builds the views from the databases in place.

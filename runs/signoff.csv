@@ -27,6 +27,7 @@ scu_link,bench_ack_latency_cycles,8
 scu_link,bench_axi_read_slot_pct,85.7
 scu_link,bench_axi_write_slot_pct,85.7
 scu_link,bench_cycles,15921
+scu_link,bench_idle_route_send_rate_pct,100
 scu_link,bench_idle_rx_line_rate_pct,100
 scu_link,bench_line_rate_pct,100
 scu_link,bench_ring_answer_cycles,6
