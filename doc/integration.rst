@@ -21,9 +21,11 @@ prints the outline, pin, supply and clock figures again from the databases
 in ``build/``. Release 1.0 is made from these databases (R49); section 8.3
 lists what stays open. The RTL has since changed in its reset crossings and
 store-and-forward routes (SCU specification, sections 3 and 5.3). Its
-partition is rebuilt and signed off (R55), and its top is not yet laid out
-(R56), so release 1.0 and the figures below are of the frozen RTL and are
-to be made again.
+partition is rebuilt (R55) and signed off (R59), and its top is not yet
+signed off (R57 to R59), so release 1.0 and the figures below are of the
+frozen RTL and are to be made again. The current RTL's top has a taller
+strip (158 rows, die 4,247.2 x 2,271.78 µm) and 69 scan chains, 21 in the
+top and 12 in each partition from chain 21 + 12p.
 
 ``make views`` builds the hand-off set from the signed-off databases into
 ``build/views/``, one folder for each level, and lists each file with its

@@ -184,6 +184,10 @@ R58     335929d     both        make          -1.300 / +0.129 /       -314.1 ns 
                                 signoff,      +21.315 (global route                                                SIGNOFF PASS scu_link
                                 stopped in    stage)
                                 top's route
+R59     f4f56b2     both        make          -0.494 / +0.725 /       -25.0 ns     -0.152 ns    0           508    1.34 mm2, strip 57.1%;       ``r59_top_layout.rst``
+                                signoff; top  +21.612 (top routed,                                                 SIGNOFF PASS scu_link
+                                routed, ECO   before its ECO)                                                      (recorded)
+                                running
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

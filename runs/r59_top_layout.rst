@@ -1,0 +1,64 @@
+.. =============================================================================
+.. r59_top_layout.rst - make signoff on the mended RTL with the registered take
+.. =============================================================================
+
+=====================================================================
+R59: ``make signoff`` on the mended RTL, partition signed off, top routed
+=====================================================================
+
+1. Run
+======
+
+``make -j3 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at commit
+``f4f56b2``, on the build folder of R58. The partition's stages were up to
+date (its layout is R55's) and its sign-off ran again, because it runs the
+top's bench. The top ran from synthesis. This record was written while the
+top's ECO rounds ran, and gives the stages reached by then.
+
+2. Partition
+============
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_link: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 25 recorded figures equal R55's, with
+``bench_idle_route_send_rate_pct`` = 100 added to ``runs/signoff.csv``.
+Mutants: 26 of 30 and 18 of 20 in control caught, the same survivors as
+R55.
+
+3. Top
+======
+
+The following table compares the top's stages with R58.
+
+==========================  =======================  ==========================
+Figure                      R58 (``335929d``)        R59 (``f4f56b2``)
+==========================  =======================  ==========================
+Placement, clk_core         -0.059 ns                +0.007 ns
+Tree, clk_core setup        -0.365 ns, 11 endpoints  -0.100 ns, 2 endpoints
+Global route stage, setup   -1.300 ns, 798,          -0.430 ns, 198,
+                            TNS -314.1 ns            TNS -14.2 ns
+Global route stage, hold    +0.030 ns                -0.059 ns at partition
+                                                     ``tx_data`` inputs
+Detailed route              not run                  4,547 s, 8 iterations,
+                                                     86,692 to 508 markers
+After routing, setup        -                        -0.494 ns, 215 endpoints,
+                                                     TNS -25.0 ns
+After routing, hold         -                        -0.152 ns, 22 endpoints
+Strip utilization           57.3%                    57.1%
+==========================  =======================  ==========================
+
+The registered take removed every path of R58's kind. The worst paths
+after routing run from the descriptor memory's fetch register
+(``u_fetch.fetch_data``) to the channels' ``gap_q`` registers, the paths
+that R56 also showed after its tree. The router's 508 markers are 358
+shorts and 150 spacing, 356 of them on Metal2, 71 on Metal3 and 81 on
+Metal4; the ECO rounds reroute the nets they touch, as on the frozen RTL
+(R46, R47).
+
+4. Left unchecked
+=================
+
+The ECO rounds, the closing stage, the top's sign-off, the own checks,
+flat timing and the views had not finished when this record was written.
