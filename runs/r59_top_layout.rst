@@ -57,8 +57,36 @@ shorts and 150 spacing, 356 of them on Metal2, 71 on Metal3 and 81 on
 Metal4; the ECO rounds reroute the nets they touch, as on the frozen RTL
 (R46, R47).
 
-4. Left unchecked
+4. ECO round 1
+==============
+
+On sign-off's parasitics the first ECO round read the same -0.494 ns and
+repaired it to -0.218 ns at 108 endpoints by sizing alone (323 cells),
+the worst now at the enable of the routes' entry clock gates
+(``u_sf.g_route[*].g_entry[*].u_high_gate``), which the lane heads reach
+across the strip and which close earlier than a register in the tree. Hold
+repair added 46 buffers. Legalization moved 180 cells and left 836 nets to
+route again, but the round's detailed route starts over the whole block
+while the router's markers remain: its first iteration took 18 min and
+ended at 87,826 markers, its second at 28,400 after 11 min. R47's rounds
+started from a route that the router had left with fewer markers, and its
+five rounds and the closing stage took 2 h 30 min in all. At this rate
+each round takes about an hour, so the ECO chain, the closing stage and the
+top's sign-off could not end within the session, and the run was left to
+be stopped with it.
+
+5. Next
+=======
+
+The databases of every finished stage stay in the build folder, so the
+next run restarts at the ECO rounds. Two causes are to be read there
+before it: why a round reroutes the whole block (the route's 508 markers,
+or the Metal3 adjustment of 0.05, which fills the lower horizontal layer),
+and the entry clock gates' enables, which could be registered, or the
+entries placed nearer the lanes.
+
+6. Left unchecked
 =================
 
 The ECO rounds, the closing stage, the top's sign-off, the own checks,
-flat timing and the views had not finished when this record was written.
+flat timing and the views were not finished on this RTL.
