@@ -68,10 +68,11 @@ across the strip and which close earlier than a register in the tree. Hold
 repair added 46 buffers. Legalization moved 180 cells and left 836 nets to
 route again, but the round's detailed route starts over the whole block
 while the router's markers remain: its first iteration took 18 min and
-ended at 87,826 markers, its second at 28,400 after 11 min. R47's rounds
+ended at 87,826 markers, its second at 28,400 after 11 min, and the third
+and fourth at 24,756 and 16,871, about 12 min each. R47's rounds
 started from a route that the router had left with fewer markers, and its
 five rounds and the closing stage took 2 h 30 min in all. At this rate
-each round takes about an hour, so the ECO chain, the closing stage and the
+each round takes one to three hours, so the ECO chain, the closing stage and the
 top's sign-off could not end within the session, and the run was left to
 be stopped with it.
 
