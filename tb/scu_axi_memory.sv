@@ -58,6 +58,7 @@ module scu_axi_memory
   longint      cycle          = 0;
   int          since_reset    = 0;
   bit          reset_seen     = 0;
+  bit          rready_low     = 0;
   logic        ar_held        = 0;
   logic [AXI_ID-1:0]   ar_held_id;
   logic [AXI_ADDR-1:0] ar_held_addr;
@@ -116,6 +117,8 @@ module scu_axi_memory
     write_slot_t slot;
     logic [63:0] word;
     logic [63:0] expected;
+    int          lost;
+    string       skipped;
     if (expect_writes[link].size() == 0) begin
       fail($sformatf("receive channel %0d wrote %h strobe %h with no write expected",
                      link, addr, strobe));
@@ -137,9 +140,23 @@ module scu_axi_memory
       expected = receive_stream[link].pop_front();
       if (flip_expectation)
         expected ^= 64'h1;
-      if (word != expected)
-        fail($sformatf("receive channel %0d wrote %h at %h, expected %h", link, word,
-                       addr + 40'(8 * half), expected));
+      if (word != expected) begin
+        lost = 0;
+        for (int i = 0; i < receive_stream[link].size() && lost == 0; i++)
+          if (receive_stream[link][i] == word)
+            lost = i + 1;
+        skipped = "";
+        if (lost == 1)
+          skipped = ", skipping one word of its stream";
+        else if (lost > 1)
+          skipped = $sformatf(", skipping %0d words of its stream", lost);
+        fail($sformatf("receive channel %0d wrote %h at %h, expected %h%s", link, word,
+                       addr + 40'(8 * half), expected, skipped));
+
+        // A lost word is reported once, and the check goes on after it
+        for (int i = 0; i < lost; i++)
+          void'(receive_stream[link].pop_front());
+      end
     end
   endfunction
 
@@ -169,6 +186,7 @@ module scu_axi_memory
       w_waiting   = 0;
       since_reset <= 0;
       reset_seen  <= 1'b1;
+      rready_low  <= 1'b0;
     end else begin
       int          index;
       logic [39:0] addr;
@@ -182,12 +200,15 @@ module scu_axi_memory
         if (arvalid || awvalid || wvalid)
           fail("AXI valid asserted while the core is in reset");
       end
+
+      // RREADY may fall for one cycle at a time, BREADY never
       if (reset_seen && since_reset > 6) begin
-        if (!rready)
-          fail("m_axi_rready low out of reset");
+        if (!rready && rready_low)
+          fail("m_axi_rready low for two cycles in a row");
         if (!bready)
           fail("m_axi_bready low out of reset");
       end
+      rready_low <= !rready;
 
       // Read address
       if (ar_held && (!arvalid || arid != ar_held_id || araddr != ar_held_addr))
@@ -215,24 +236,25 @@ module scu_axi_memory
       end
       arready <= !stall();
 
-      // Read data, one beat a cycle
-      if (rvalid && !rready)
-        fail("read data refused");
+      // Read data, one beat a cycle. A beat that the master refuses stays on
+      // the bus unchanged until it is taken.
       if (rvalid && rready)
         axi_read_beats++;
-      index = pick(reads, 1);
-      if (index >= 0) begin
-        addr   = reads[index].addr;
-        axi_reads_returned[reads[index].id]++;
-        rvalid <= 1'b1;
-        rid    <= reads[index].id;
-        rdata  <= {memory_read(addr + 40'd8), memory_read(addr)};
-        rresp  <= (addr == axi_error_read_addr) ? SLVERR : OKAY;
-        rlast  <= 1'b1;
-        reads.delete(index);
-      end else begin
-        rvalid <= 1'b0;
-        rlast  <= 1'b0;
+      if (!rvalid || rready) begin
+        index = pick(reads, 1);
+        if (index >= 0) begin
+          addr   = reads[index].addr;
+          axi_reads_returned[reads[index].id]++;
+          rvalid <= 1'b1;
+          rid    <= reads[index].id;
+          rdata  <= {memory_read(addr + 40'd8), memory_read(addr)};
+          rresp  <= (addr == axi_error_read_addr) ? SLVERR : OKAY;
+          rlast  <= 1'b1;
+          reads.delete(index);
+        end else begin
+          rvalid <= 1'b0;
+          rlast  <= 1'b0;
+        end
       end
 
       // Write address and data. A write starts with AWVALID and WVALID in

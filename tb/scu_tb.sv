@@ -339,6 +339,22 @@ module scu_tb;
     end
   endtask
 
+  // Poll IRQ_STATUS as wait_moves does, but leave the verdict to the caller
+  task automatic time_moves(logic [23:0] channels, real limit_us, output bit ended,
+                            output real taken_us);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    ended = 0;
+    while (!ended && $realtime < start + limit_us * 1000.0) begin
+      u_ring.read(REG_IRQ_STATUS, status);
+      ended = (status[23:0] & channels) == channels;
+      if (!ended)
+        wait_us(0.2);
+    end
+    taken_us = ($realtime - start) / 1000.0;
+  endtask
+
   // Status and word count of an ended move
   task automatic check_move(int channel, int outcome, bit check_words = 1);
     logic [31:0] mask;
@@ -1656,6 +1672,135 @@ module scu_tb;
     check_move(2, STATUS_DONE);
     check_move(13, STATUS_DONE);
     check_ack_latency(test_name);
+    route_beside_busy_reads();
+  endtask
+
+  // Words sent on one link and carried by a route to another: link cycles
+  // from the first data header on the receive link's pins to the far end's
+  // acceptance of the last word on the send link
+  task automatic route_crossing(int rx_link, int tx_link, int words, output longint first_header,
+                                output longint last_accept, output int accepted);
+    int     earlier;
+    longint limit;
+    first_header = -1;
+    earlier      = far_accepted[tx_link];
+    limit        = link_cycle + 10 * words + 2000;
+    far_send(rx_link, words);
+    while (far_accepted[tx_link] - earlier < words && link_cycle < limit) begin
+      @(negedge clk_link);
+      if (first_header < 0 && phy_rx_valid[rx_link] && phy_rx_sop[rx_link] &&
+          phy_rx_data[16 * rx_link + 12 +: 4] != SEQ_NONE)
+        first_header = link_cycle;
+    end
+    accepted    = far_accepted[tx_link] - earlier;
+    last_accept = far_accept_cycle[tx_link];
+  endtask
+
+  // A plain route at line rate while the ten other links run send moves of
+  // two words a read, so that read data holds the partition port bus in
+  // most core cycles. The route's rate counts its words over the span from
+  // the first header on the receive link to the last acceptance on the send
+  // link, less the fastest span of a lone word through the idle route.
+  localparam int BUSY_ROUTE = 0;
+  localparam int BUSY_RX    = 6;
+  localparam int BUSY_TX    = 11;
+  localparam int BUSY_WORDS = 300;
+  localparam int BUSY_SEND  = 400;
+  localparam int BUSY_DESC  = 5;
+
+  task automatic route_beside_busy_reads();
+    logic [11:0] sends;
+    longint      first;
+    longint      last;
+    longint      latency;
+    longint      read_beats;
+    longint      write_beats;
+    longint      core_span;
+    int          accepted;
+    real         rate;
+    real         least;
+    string       slow;
+
+    // Memory without stalls or reordering
+    axi_stall_percent = 0;
+    axi_reorder       = 0;
+    axi_read_latency  = 12;
+    clear_irq(ALL_CHANNELS);
+
+    // Plain route of the sums off, the measured route on
+    set_route(1, 0, 0, 4, 7, 64'h0);
+    set_route(BUSY_ROUTE, 1, 0, BUSY_RX, BUSY_TX, 64'h0);
+    clear_route_count(BUSY_ROUTE);
+
+    // Lone words through the idle route
+    latency = -1;
+    for (int i = 0; i < 3; i++) begin
+      route_crossing(BUSY_RX, BUSY_TX, 1, first, last, accepted);
+      if (accepted != 1 || first < 0)
+        fail($sformatf("lone word from link %0d not carried to link %0d by route %0d", BUSY_RX,
+                       BUSY_TX, BUSY_ROUTE));
+      else if (latency < 0 || last - first < latency)
+        latency = last - first;
+      link_cycles(50);
+    end
+
+    // Ten send moves, then the burst
+    sends = ALL_LINKS & ~(12'(1) << BUSY_RX) & ~(12'(1) << BUSY_TX);
+    write_descriptor(BUSY_DESC, send_region(0) + 40'h8_0000, BUSY_SEND, 1, 0);
+    u_ring.write(link_addr(BUSY_RX, LINK_FULL_DROPS), 32'h0);
+    for (int l = 0; l < LINKS; l++)
+      if (sends[l])
+        start_send(l, BUSY_DESC);
+    wait_us(1.0);
+
+    fork
+      route_crossing(BUSY_RX, BUSY_TX, BUSY_WORDS, first, last, accepted);
+      begin
+        link_cycles(200);
+        measure_window(WINDOW_CYCLES, read_beats, write_beats, core_span);
+      end
+    join
+
+    // Route rate
+    if (accepted != BUSY_WORDS || first < 0 || latency < 0) begin
+      fail($sformatf("route %0d carried %0d of %0d words from link %0d to link %0d beside %s",
+                     BUSY_ROUTE, accepted, BUSY_WORDS, BUSY_RX, BUSY_TX, "ten send moves"));
+      rate = 0.0;
+    end else begin
+      rate = 100.0 * 5.0 * real'(BUSY_WORDS - 1) / real'(last - first - latency);
+    end
+    $display("FIGURE route_beside_sends_rate_pct %0.1f", rate);
+    if (rate < 99.0)
+      fail($sformatf("route %0d from link %0d to link %0d at %0.1f%% of line rate beside %s %s",
+                     BUSY_ROUTE, BUSY_RX, BUSY_TX, rate, "ten send moves of two words a read,",
+                     $sformatf("%0d link cycles for %0d words after the lone-word latency",
+                               last - first - latency, BUSY_WORDS)));
+    check_counter(BUSY_RX, LINK_FULL_DROPS, 0, "FULL_DROPS beside ten send moves");
+
+    // Send rates over the window
+    least = 1000.0;
+    slow  = "";
+    for (int l = 0; l < LINKS; l++) begin
+      if (!sends[l])
+        continue;
+      rate = 100.0 * 5.0 * real'(window_accepted[l]) / real'(window_end - window_start);
+      if (rate < 99.0)
+        slow = {slow, $sformatf(" send %0d at %0.1f%%", l, rate)};
+      least = (rate < least) ? rate : least;
+    end
+    $display("FIGURE sends_beside_route_rate_pct %0.1f", least);
+    if (least < 99.0)
+      fail($sformatf("send moves at %0.1f%% of line rate beside route %0d:%s", least, BUSY_ROUTE,
+                     slow));
+
+    wait_moves(24'(sends), 30.0, "send moves beside a route");
+    for (int l = 0; l < LINKS; l++)
+      if (sends[l])
+        check_move(l, STATUS_DONE);
+    clear_irq(24'(sends));
+    wait_delivered(10.0, "route beside ten send moves");
+    check_route_count(BUSY_ROUTE, "beside ten send moves");
+    set_route(BUSY_ROUTE, 0, 0, BUSY_RX, BUSY_TX, 64'h0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2236,9 +2381,68 @@ module scu_tb;
                      taken, RESTART_TRIES));
   endtask
 
+  // A route enabled on a silent link and disabled again, after which the
+  // link's words wait in its receive buffer for a move of their own. The
+  // move must take exactly those words, and the route's send link must stay
+  // quiet.
+  localparam int DISABLED_ROUTE = 1;
+  localparam int DISABLED_RX    = 7;
+  localparam int DISABLED_TX    = 10;
+  localparam int DISABLED_WORDS = 30;
+  localparam int DISABLED_DESC  = 49;
+
+  task automatic receive_after_route_disabled();
+    int          channel;
+    int          first;
+    int          sent;
+    bit          ended;
+    real         taken;
+    logic [31:0] words;
+    channel = LINKS + DISABLED_RX;
+    clear_irq(ALL_CHANNELS);
+    write_descriptor(DISABLED_DESC, receive_region(DISABLED_RX) + 40'h5_0000, DISABLED_WORDS, 1,
+                     0);
+
+    set_route(DISABLED_ROUTE, 1, 0, DISABLED_RX, DISABLED_TX, 64'h0);
+    wait_us(2.0);
+    set_route(DISABLED_ROUTE, 0, 0, DISABLED_RX, DISABLED_TX, 64'h0);
+    wait_us(1.5);
+
+    // Words with no route and no move
+    sent  = far_accepted[DISABLED_TX];
+    first = far_word_count[DISABLED_RX];
+    far_send(DISABLED_RX, DISABLED_WORDS);
+    wait_us(10.0);
+    wait_far_idle(12'(1) << DISABLED_RX, 1.0, "words of a link whose route was disabled");
+
+    start_receive(DISABLED_RX, DISABLED_DESC);
+    time_moves(channel_bit(channel), 5.0, ended, taken);
+    if (ended) begin
+      check_move(channel, STATUS_DONE);
+      check_landed(DISABLED_RX, DISABLED_DESC, first);
+    end else begin
+      u_ring.read(channel_addr(channel, 2), words);
+      fail($sformatf("%0d-word receive move of link %0d, whose route %0d was disabled %s %0d",
+                     DISABLED_WORDS, DISABLED_RX, DISABLED_ROUTE,
+                     "before its words came, not ended after 5 us with CH_WORDS", words));
+
+      // RESYNC ends the move and clears the held words
+      u_ring.write(link_addr(DISABLED_RX, LINK_CONTROL), RESYNC_WRITE);
+      wait_moves(channel_bit(channel), 5.0, "receive move ended by RESYNC");
+      check_move(channel, STATUS_LINK_RESET, 0);
+      forget_link(DISABLED_RX);
+      wait_link_up(ALL_LINKS, 10.0, "after RESYNC of a link whose route was disabled");
+    end
+    clear_irq(channel_bit(channel));
+    if (far_accepted[DISABLED_TX] != sent)
+      fail($sformatf("link %0d sent %0d words after route %0d to it was disabled", DISABLED_TX,
+                     far_accepted[DISABLED_TX] - sent, DISABLED_ROUTE));
+  endtask
+
   task automatic test_restart();
     bring_up();
     restart_after_write_error(9);
+    receive_after_route_disabled();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2540,6 +2744,107 @@ module scu_tb;
       fail($sformatf("far ends resent beside four ADD routes, with no error injected:%s", resent));
   endtask
 
+  // A route whose entries are full is moved from its receive link to a link
+  // where another route, since disabled, had left a receive credit. Words
+  // on the new link must wait in its receive buffer, and the two other links
+  // of its partition must still reach memory.
+  localparam int          MOVED_ROUTE  = 1;
+  localparam int          LEFT_ROUTE   = 0;
+  localparam int          MOVED_FROM   = ROUTE_RX;
+  localparam int          MOVED_TO     = 0;
+  localparam int          LEFT_TX      = 3;
+  localparam logic [11:0] MOVED_BESIDE = 12'h006;
+  localparam int          MOVED_WORDS  = 10;
+  localparam int          MOVED_MOVE   = 40;
+  localparam real         MOVED_LIMIT  = 5.0;
+
+  task automatic route_moved_over_left_credit();
+    logic [23:0] beside;
+    logic [31:0] count;
+    logic [63:0] routed [$];
+    int          taken;
+    int          desc;
+    bit          ended;
+    real         elapsed;
+    string       names;
+
+    // Entries of the route filled while its send link refuses
+    far_refuse[ROUTE_TX] = 1;
+    set_route(MOVED_ROUTE, 1, 0, MOVED_FROM, ROUTE_TX, 64'h0);
+    clear_route_count(MOVED_ROUTE);
+    far_send(MOVED_FROM, REFUSED_WORDS);
+    link_cycles(800);
+
+    // Credit left on the silent link by a route enabled there for a while
+    set_route(LEFT_ROUTE, 1, 0, MOVED_TO, LEFT_TX, 64'h0);
+    wait_us(2.0);
+    set_route(LEFT_ROUTE, 0, 0, MOVED_TO, LEFT_TX, 64'h0);
+
+    // Only the words that the route took stay routed; the rest of the burst
+    // now belongs to the receive channel of the old link
+    u_ring.read(route_addr(MOVED_ROUTE, 3), count);
+    taken = int'(count);
+    if (taken == 0 || taken >= REFUSED_WORDS)
+      fail($sformatf("route %0d took %0d of %0d words while its send link refused, %s",
+                     MOVED_ROUTE, taken, REFUSED_WORDS, "so its entries were not full"));
+    routed = expect_route_words[ROUTE_TX];
+    expect_route_words[ROUTE_TX].delete();
+    foreach (routed[i])
+      if (i < taken)
+        expect_route_words[ROUTE_TX].push_back(routed[i]);
+      else
+        receive_stream[MOVED_FROM].push_back(routed[i]);
+
+    set_route(MOVED_ROUTE, 0, 0, MOVED_FROM, ROUTE_TX, 64'h0);
+    set_route(MOVED_ROUTE, 1, 0, MOVED_TO, ROUTE_TX, 64'h0);
+    clear_route_count(MOVED_ROUTE);
+    wait_us(2.0);
+    far_send(MOVED_TO, MOVED_WORDS);
+    wait_us(2.0);
+
+    // Receive moves on the other links of the partition
+    beside = '0;
+    desc   = 105;
+    names  = "";
+    for (int l = 0; l < LINKS; l++) begin
+      if (MOVED_BESIDE[l]) begin
+        beside |= channel_bit(LINKS + l);
+        names   = {names, (names == "") ? "" : " and ", $sformatf("%0d", l)};
+        write_descriptor(desc, receive_region(l) + 40'ha_0000, MOVED_MOVE, 1, 0);
+        start_receive(l, desc);
+        desc++;
+      end
+    end
+    for (int l = 0; l < LINKS; l++)
+      if (MOVED_BESIDE[l])
+        far_send(l, MOVED_MOVE);
+    time_moves(beside, 30.0, ended, elapsed);
+    if (!ended || elapsed > MOVED_LIMIT)
+      fail($sformatf("%0d-word receive moves on links %s, %s %0d %s, %s %0.1f us (limit %0.1f us)",
+                     MOVED_MOVE, names, "beside a full route moved to link", MOVED_TO,
+                     "while its send link refuses", ended ? "ended after" : "not ended within",
+                     elapsed, MOVED_LIMIT));
+
+    // Everything routed leaves in order once the send link accepts
+    far_refuse[ROUTE_TX] = 0;
+    wait_moves(beside, 20.0, "receive moves beside a moved route");
+    for (int l = 0; l < LINKS; l++)
+      if (MOVED_BESIDE[l])
+        check_move(LINKS + l, STATUS_DONE);
+    clear_irq(beside);
+    wait_delivered(20.0, "route moved onto a link with a left receive credit");
+    check_route_count(MOVED_ROUTE, "after it was moved to a link with a left receive credit");
+    set_route(MOVED_ROUTE, 0, 0, MOVED_TO, ROUTE_TX, 64'h0);
+
+    // The rest of the burst through the old link's receive channel
+    write_descriptor(desc, receive_region(MOVED_FROM) + 40'ha_0000, REFUSED_WORDS - taken, 1, 0);
+    start_receive(MOVED_FROM, desc);
+    wait_moves(channel_bit(LINKS + MOVED_FROM), 20.0, "words left behind by a moved route");
+    check_move(LINKS + MOVED_FROM, STATUS_DONE);
+    clear_irq(channel_bit(LINKS + MOVED_FROM));
+    wait_far_idle(ALL_LINKS, 5.0, "after a route was moved");
+  endtask
+
   // Link x restarts while its transfer waits in the write FIFO lane behind a
   // write of link a that memory holds back. The next move of x must start
   // with the first word received after the restart.
@@ -2636,6 +2941,7 @@ module scu_tb;
     reset_pulses();
     route_waits();
     route_beside_refusal();
+    route_moved_over_left_credit();
     routes_at_line_rate();
     stale_word_after_restart();
     short_core_resets_in_traffic();
