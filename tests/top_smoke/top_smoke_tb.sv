@@ -167,7 +167,8 @@ module top_smoke_tb;
   int          words_written [16];
   logic [3:0]  write_id   [$];
 
-  bit write_hold = 1'b0;
+  bit write_hold      = 1'b0;
+  bit rready_previous = 1'b1;
 
   assign m_axi_arready = 1'b1;
   assign m_axi_awready = !write_hold;
@@ -179,8 +180,13 @@ module top_smoke_tb;
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     core_live  <= rst_core_n ? core_live + 1 : 0;
-    m_axi_rvalid <= 1'b0;
+    rready_previous <= m_axi_rready;
     m_axi_bvalid <= 1'b0;
+
+    // Read beat held until taken
+    if (!rst_core_n || m_axi_rready) begin
+      m_axi_rvalid <= 1'b0;
+    end
 
     if (rst_core_n) begin
       if (m_axi_arvalid) begin
@@ -193,7 +199,7 @@ module top_smoke_tb;
         read_addr.push_back(m_axi_araddr);
       end
 
-      if (read_due.size() > 0 && read_due[0] <= core_cycle) begin
+      if (read_due.size() > 0 && read_due[0] <= core_cycle && (!m_axi_rvalid || m_axi_rready)) begin
         logic [39:0] address;
         void'(read_due.pop_front());
         address      = read_addr.pop_front();
@@ -228,7 +234,11 @@ module top_smoke_tb;
         m_axi_bid    <= write_id.pop_front();
       end
 
-      if (core_live > 4 && (!m_axi_rready || !m_axi_bready)) begin
+      if (core_live > 4 && !m_axi_rready && !rready_previous) begin
+        errors++;
+        $display("ERROR read ready low two cycles running");
+      end
+      if (core_live > 4 && !m_axi_bready) begin
         errors++;
         $display("ERROR ready low out of reset");
       end
