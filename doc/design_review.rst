@@ -372,8 +372,8 @@ and 7. The route loop of 6 to 8 core cycles, the two entries against 14
 cycles a transfer (busy 3 cycles plain, 10 with ADD and up to 13 with four
 ADD routes), the adder's 8 of 14 slots, the credit counts and a restart of
 the send link were worked through without a fault. The following table gives
-the findings. None of them comes from the send refill mend, and the RTL was
-not changed for them, because that mend was limited to the route's credits.
+the findings. None of them comes from the send refill mend. Findings 26 and
+27 were mended later, the others stand.
 
 .. list-table::
    :header-rows: 1
@@ -402,16 +402,22 @@ not changed for them, because that mend was limited to the route's credits.
        (one word lost), or the route's full entries while another link's
        transfers wait behind it in the lane.
      - serious
-     - None. Open: software should resynchronize the receive link after it
-       disables or moves a route.
-     - not covered
+     - Each link owns its entry of the write FIFO lane, and the lane's head
+       moves among the entries whose taker is ready, so such a transfer waits
+       whole in its entry until the route now on the link, or the link's next
+       receive move, takes it (specification, section 6.3).
+     - bench cases ``receive_after_route_disabled`` (restart run) and
+       ``route_moved_over_left_credit`` (recovery run)
    * - 27
      - Nine send channels of one-word reads keep read data on the port bus
        in almost every cycle. Forwarded transfers wait for a cycle without
        read data, so every route falls far below line rate while they run.
      - serious
-     - None. Open: each partition port would need a select of its own.
-     - not covered
+     - A forwarded transfer that waits for the bus lowers ``m_axi_rready``
+       for one cycle, so it reaches the bus within two cycles
+       (specification, section 5.3).
+     - bench case ``route_beside_busy_reads`` (sum run) and an assertion
+       in ``scu_sf``
    * - 28
      - Two routes share a send link whose queue is full. The lower-numbered
        route wins every returned credit, and the other forwards nothing.

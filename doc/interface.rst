@@ -100,7 +100,7 @@ Port                Dir    Width     Use
 ``m_axi_arsize``    out    3         always 4 (16 bytes)
 ``m_axi_arburst``   out    2         always 1 (INCR)
 ``m_axi_rvalid``    in     1
-``m_axi_rready``    out    1         held high out of reset
+``m_axi_rready``    out    1         high out of reset, never low two cycles running
 ``m_axi_rid``       in     4
 ``m_axi_rdata``     in     128
 ``m_axi_rresp``     in     2         SLVERR or DECERR ends the move with ``AXI_ERROR``
@@ -363,7 +363,12 @@ move.
 A link whose receive channel is idle and which no route takes gets no
 credits. Its partition then keeps received words in the receive buffer until it
 is full, after which packets are dropped (FULL_DROPS) but their acknowledges
-still take effect.
+still take effect. A credit granted to a route that is then disabled, or whose
+RX_LINK changes, can still bring one transfer. That transfer waits in the top
+and goes to whatever takes the link when it can: its words are the first that
+the link's next move writes, ahead of those in the receive buffer, unless a
+route takes the link first. A lone word that finds the holding register empty
+is kept there as above.
 
 6.3 Store-and-forward
 ---------------------
@@ -375,7 +380,12 @@ given as ``64'h7ff8_0000_0000_0000``). Words keep their order, and each route
 runs at line rate.
 
 While TX_LINK is down, or its far end takes no words, the words wait in the
-receive buffer of RX_LINK, and the other links of the partition run on. Words
+receive buffer of RX_LINK, and the other links of the partition run on.
+Forwarded transfers and read data share the top's bus to the partitions. A
+forwarded transfer that waits for the bus lowers ``m_axi_rready`` for one
+core cycle, which frees the bus two cycles later, so routes keep line rate
+while send channels read in every cycle. ``m_axi_rready`` is never low in two
+consecutive cycles out of reset. Words
 that the route holds when TX_LINK restarts are sent once it is up again. Of
 the words on their way, a restart of TX_LINK loses only those already passed
 to TX_LINK's partition, as on a send channel. SF_COUNT counts a word when the

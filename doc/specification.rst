@@ -295,9 +295,9 @@ per cycle, and the write address and data channels to one receive channel per
 cycle, in round-robin order among the channels that are ready. Both grants are
 registered, and the registered one-hot grant drives the address, ID and data
 selects in the next cycle, so a channel is never granted in two consecutive
-cycles. A send channel
-is ready only while it holds a staging credit, so ``m_axi_rready`` stays high
-and read data passes straight to the partition. A receive channel grants an
+cycles. A send channel is ready only while it holds a staging credit, so read
+data passes straight to the partition. ``m_axi_rready`` falls only to make
+room for a forwarded transfer (section 5.3). A receive channel grants an
 ``rx_credit`` only for room that it holds in the write FIFO (section 6.3). It packs
 words into full beats, keeping a single word in its holding register until the
 partner arrives, and issues the write once the data of the beat is present, so
@@ -314,12 +314,15 @@ each, and room is never shared between routes.
 
 The route grants an ``rx_credit`` on its receive link only for a free entry,
 one transfer at a time, so every routed transfer finds an entry set aside for
-it. A routed transfer therefore leaves the head of its write FIFO lane in the
-cycle in which it reaches it, and the other links of the partition never wait
-behind it. The head leaves on a registered flag of the route's free entry, so
-that the lane's pop does not wait on the route's state. The route takes a send
-credit of its send link for each transfer in its entries, from the cycle after
-the take when one is spare, and holds no credit while its entries are empty. An enabled route with nothing to forward thus
+it. The lane's head reads a registered flag of the route's free entry, so
+that the lane's pop does not wait on the route's state. A credit granted to a
+route that is then disabled, or whose RX_LINK changes, still brings a
+transfer. It waits in its link's entry of the write FIFO (section 6.3) until
+the link's present taker is ready, the route now on the link or the receive
+channel's next move, and the other links of the partition never wait behind
+it. The route takes a send credit of its send link for each transfer in its
+entries, from the cycle after the take when one is spare, and holds no credit
+while its entries are empty. An enabled route with nothing to forward thus
 leaves every staging credit of its send link to that link's send channel.
 
 While the send link is down the route grants no ``rx_credit``. While the far
@@ -336,8 +339,12 @@ transfers it holds.
 
 The adder takes one word per core cycle from the entries, round-robin between
 routes and oldest first within a route, and writes each sum back into the
-half it came from. Forwarded transfers go to the partition ports in cycles
-without read data. The following table gives the loop of a route in core
+half it came from. Forwarded transfers share the bus to the partition ports
+with read data, which has precedence. A forwarded transfer that finds read
+data on the bus lowers ``m_axi_rready`` for one cycle, so the bus is free two
+cycles later, and ``m_axi_rready`` is never low in two consecutive cycles. A
+route thus keeps line rate while the send channels read in every cycle. The
+following table gives the loop of a route in core
 cycles, from the grant of an ``rx_credit`` to the next grant, with a
 two-word transfer waiting in the receive staging FIFO.
 
@@ -353,7 +360,7 @@ Total                                                  6 to 8
 =====  ==============================================  ===========
 
 An entry is busy from the take to the forward, about 4 core cycles plain and
-11 with ADD, plus any wait for a send credit or for a cycle without read data.
+11 with ADD, plus any wait for a send credit and up to two cycles for the bus.
 At line rate a link delivers one two-word transfer per 14 core cycles, so the
 credit loop and the two entries keep every route at line rate, 20 M words/s,
 with ADD or without.
@@ -458,11 +465,16 @@ FIFO for the AXI write channel, about 7 cycles after the grant when memory does
 not stall. At line rate a link delivers one two-word transfer per 14 core
 cycles, so one credit in flight per link keeps pace.
 
-The write FIFO is built as one lane for each partition, of three 130-bit
+The write FIFO is built as one lane for each partition, of three 129-bit
 entries, and each receive link owns one entry. A link holds at most one credit
-or one entry at a time, and room is never shared between links. A link whose
-far end is silent, or whose route parks credits, can therefore never take room
-that another link needs. The twelve entries and their credit counters take
+or one entry at a time, and room is never shared between links. The lane's
+head, which the receive channels and routes read, stays on an entry while the
+taker of its link is ready, and otherwise moves in turn to an entry whose
+taker is ready. A transfer that its taker cannot take yet, such as one for a
+route with both entries full or a pair for an idle receive channel, waits in
+its own entry while the other links run on. A link whose far end is silent,
+or whose route parks credits, can therefore never take room that another link
+needs. The twelve entries and their credit counters take
 about 1,600 flops of the top. A credit covers one transfer of up to two words.
 The entry is freed only when both words have been written, so a pair that needs
 two write beats (a block end or ``A[3]`` = 1 between its words) keeps its room

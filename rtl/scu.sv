@@ -110,6 +110,7 @@ module scu
   logic [1:0]                    read_port_mask;
   logic [127:0]                  read_port_data;
   logic [PARTITIONS-1:0]         forward_port_valid;
+  logic                          read_hold;
   logic [1:0]                    port_link;
   logic [1:0]                    port_mask;
   logic [127:0]                  port_data;
@@ -563,6 +564,7 @@ module scu
     .tx_credit_ahead (tx_credits_ahead),
     .route_take      (route_take),
     .forward_idle    (1'b1),
+    .read_hold       (read_hold),
     .credit_spare    (credit_spare),
     .credit_loaded   (credit_loaded),
     .port_valid      (read_port_valid),
@@ -604,13 +606,21 @@ module scu
   logic [LINKS-1:0]            in_keep_second;
   logic [LINKS-1:0]            in_take_first;
   logic [LINKS-1:0]            in_pop;
+  logic [LINKS-1:0]            route_open;
+  logic [LINKS-1:0]            channel_take;
+  logic [LINKS-1:0]            channel_lone;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_lane
     logic [2:0] credit_want;
+    logic [2:0] take_ready;
+    logic [2:0] take_lone;
 
     for (genvar i = 0; i < LINKS_PER_PART; i++) begin : g_want
-      assign credit_want[i] = route_hit[LINKS_PER_PART*p + i] ? route_credit_want[LINKS_PER_PART*p + i]
-                                                              : channel_credit_want[LINKS_PER_PART*p + i];
+      localparam int L = LINKS_PER_PART*p + i;
+
+      assign credit_want[i] = route_hit[L] ? route_credit_want[L] : channel_credit_want[L];
+      assign take_ready[i]  = route_hit[L] ? route_open[L] : channel_take[L];
+      assign take_lone[i]   = !route_hit[L] && channel_lone[L];
     end
 
     assign head_keep_second[p] = |in_keep_second[LINKS_PER_PART*p +: LINKS_PER_PART];
@@ -629,6 +639,8 @@ module scu
       .credit_want    (credit_want),
       .credit_grant   (rx_credit_grant[p]),
       .outstanding    (outstanding[p]),
+      .take_ready     (take_ready),
+      .take_lone      (take_lone),
       .head_valid     (head_valid[p]),
       .head_on_link   (head_on_link[p]),
       .head_second    (head_second[p]),
@@ -720,6 +732,8 @@ module scu
       .in_keep_second   (in_keep_second[l]),
       .in_take_first    (in_take_first[l]),
       .in_pop           (in_pop[l]),
+      .take_ready       (channel_take[l]),
+      .take_lone        (channel_lone[l]),
       .pack_request     (pack_request[l]),
       .pack_grant       (pack_grant[l]),
       .held_valid       (held_valid[l]),
@@ -813,6 +827,7 @@ module scu
     .head_word1    (head_word1),
     .outstanding   (outstanding),
     .head_pop      (forward_pop),
+    .route_open    (route_open),
     .credit_want   (route_credit_want),
     .route_hit     (route_hit),
     .route_index   (route_index),
@@ -828,6 +843,7 @@ module scu
     .read_link     (read_port_link),
     .read_mask     (read_port_mask),
     .read_data     (read_port_data),
+    .read_hold     (read_hold),
     .forward_valid (forward_port_valid),
     .port_link     (port_link),
     .port_mask     (port_mask),

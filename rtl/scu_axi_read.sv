@@ -25,6 +25,7 @@ module scu_axi_read
   input  logic [LINKS-1:0]           tx_credit_ahead,
   input  logic [LINKS-1:0]           route_take,
   input  logic                       forward_idle,
+  input  logic                       read_hold,
   output logic [LINKS-1:0]           credit_spare,
   output logic [LINKS-1:0]           credit_loaded,
 
@@ -52,6 +53,9 @@ module scu_axi_read
   // Read data register
   // ===========================================================================
 
+  // RREADY falls for one cycle when a forwarded transfer waits for the
+  // partition port bus, and never for two in a row.
+
   logic              data_valid;
   logic [AXI_ID-1:0] data_id;
   logic              data_error;
@@ -61,7 +65,7 @@ module scu_axi_read
       m_axi_rready <= 1'b0;
       data_valid   <= 1'b0;
     end else begin
-      m_axi_rready <= 1'b1;
+      m_axi_rready <= !(read_hold && m_axi_rready);
       data_valid   <= m_axi_rvalid && m_axi_rready;
     end
   end

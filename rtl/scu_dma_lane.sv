@@ -20,6 +20,10 @@ module scu_dma_lane (
   output logic [2:0]   credit_grant,
   output logic [5:0]   outstanding,
 
+  // Takers of each link, a route or the receive channel
+  input  logic [2:0]   take_ready,
+  input  logic [2:0]   take_lone,
+
   // Head transfer
   output logic         head_valid,
   output logic [2:0]   head_on_link,
@@ -39,40 +43,33 @@ module scu_dma_lane (
   // takes the room of another link.
   localparam int DEPTH        = 3;
   localparam int LINK_CREDITS = 1;
-  localparam int POINTER      = $clog2(DEPTH);
 
   // ===========================================================================
-  // Credits in flight and entries held, per link
+  // Credits in flight, per link
   // ===========================================================================
 
-  logic [1:0] in_flight [3];
-  logic [1:0] in_lane   [3];
-  logic [2:0] link_total [3];
-  logic [2:0] eligible;
-  logic [3:0] lane_total;
-  logic [2:0] arrive;
-  logic [2:0] leave;
-  logic       lane_pop;
+  logic [1:0]       in_flight [3];
+  logic [2:0]       link_total [3];
+  logic [2:0]       eligible;
+  logic [2:0]       arrive;
+  logic [DEPTH-1:0] filled;
 
   always_comb begin
-    lane_total = '0;
     for (int i = 0; i < 3; i++) begin
-      link_total[i] = {1'b0, in_flight[i]} + {1'b0, in_lane[i]};
-      lane_total    = lane_total + {1'b0, link_total[i]};
+      link_total[i] = {1'b0, in_flight[i]} + {2'b00, filled[i]};
       eligible[i]   = credit_want[i] && link_up[i] && link_total[i] < 3'(LINK_CREDITS);
       arrive[i]     = rx_valid && rx_link == 2'(i);
-      leave[i]      = lane_pop && head_on_link[i];
     end
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_outstanding
-    assign outstanding[2*i +: 2] = in_flight[i] + in_lane[i];
+    assign outstanding[2*i +: 2] = in_flight[i] + {1'b0, filled[i]};
   end
 
   scu_top_arbiter #(.N(3)) u_credit_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible & {3{lane_total < 4'(DEPTH)}}),
+    .request (eligible),
     .advance (1'b1),
     .grant   (credit_grant)
   );
@@ -81,7 +78,6 @@ module scu_dma_lane (
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         in_flight[i] <= '0;
-        in_lane[i]   <= '0;
       end
     end else begin
       for (int i = 0; i < 3; i++) begin
@@ -93,114 +89,100 @@ module scu_dma_lane (
         end else if (arrive[i] && !credit_grant[i] && in_flight[i] != 2'd0) begin
           in_flight[i] <= in_flight[i] - 2'd1;
         end
-
-        if (arrive[i] && !leave[i]) begin
-          in_lane[i] <= in_lane[i] + 2'd1;
-        end else if (leave[i] && !arrive[i]) begin
-          in_lane[i] <= in_lane[i] - 2'd1;
-        end
       end
     end
   end
 
   // ===========================================================================
-  // Entries
+  // Entries, one per link
   // ===========================================================================
 
-  logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
-  logic [1:0]         count;
-  logic               skip;
-  logic [130:0]       entry [DEPTH];
-
+  // Each link owns its entry, so a transfer whose taker cannot take it yet
+  // waits there while the entries of the other links leave. An entry whose
+  // link goes down is dropped in place, so that no word from before a
+  // restart reaches the next move.
+  logic [DEPTH-1:0] pair;
+  logic [DEPTH-1:0] skip;
   logic [DEPTH-1:0] stale;
+  logic [DEPTH-1:0] leave;
+  logic [DEPTH-1:0] live_next;
+  logic [DEPTH-1:0] pair_next;
+  logic [DEPTH-1:0] skip_next;
+  logic [128:0]     entry [DEPTH];
+  logic [2:0]       head_at;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
-    logic [130:0] value;
-    logic         written;
-
-    assign written = rx_valid && write_pointer == POINTER'(e);
+    logic [128:0] value;
+    logic         was_down;
 
     scu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (written),
+      .enable      (arrive[e]),
       .test_enable (test_mode),
       .gclk        (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= {rx_link, rx_mask[1], rx_data};
+      value <= {rx_mask[1], rx_data};
     end
 
     assign entry[e] = value;
 
-    // An entry whose link goes down stays stale and is dropped at the head,
-    // so that no word from before a restart reaches the next move.
-    logic was_down;
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        was_down <= 1'b0;
-      end else if (written) begin
-        was_down <= !(|(link_up & (3'b001 << rx_link)));
-      end else if (!(|(link_up & (3'b001 << value[130:129])))) begin
-        was_down <= 1'b1;
+        filled[e]   <= 1'b0;
+        pair[e]     <= 1'b0;
+        skip[e]     <= 1'b0;
+        was_down    <= 1'b0;
+      end else begin
+        filled[e] <= live_next[e];
+        pair[e]   <= pair_next[e];
+
+        if (arrive[e]) begin
+          was_down <= !link_up[e];
+        end else if (!link_up[e]) begin
+          was_down <= 1'b1;
+        end
+
+        skip[e] <= skip_next[e];
       end
     end
 
-    assign stale[e] = was_down;
-  end
-
-  logic [POINTER-1:0] read_after;
-  logic [POINTER-1:0] next_read;
-  logic [1:0]         next_count;
-
-  assign read_after = (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-  assign next_read  = lane_pop ? read_after : read_pointer;
-  assign next_count = count + {1'b0, rx_valid} - {1'b0, lane_pop};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      skip          <= 1'b0;
-    end else begin
-      if (rx_valid) begin
-        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      read_pointer <= next_read;
-      count        <= next_count;
-
-      if (lane_pop) begin
-        skip <= 1'b0;
-      end else if (take_first) begin
-        skip <= 1'b1;
-      end
-    end
+    assign stale[e]     = was_down || !link_up[e];
+    assign leave[e]     = filled[e] && ((pop && head_at[e]) || stale[e]);
+    assign live_next[e] = arrive[e] || (filled[e] && !leave[e]);
+    assign pair_next[e] = arrive[e] ? rx_mask[1] : pair[e];
+    assign skip_next[e] = !(arrive[e] || leave[e]) && (skip[e] || (take_first && head_at[e]));
   end
 
   // ===========================================================================
   // Head
   // ===========================================================================
 
-  // Link and mask of the head are prepared for the entry at the read pointer
-  // and for the one after it, and the pop picks one of the two at the
-  // register. The link is kept one-hot, so the channels and the routes decode
-  // nothing. A transfer written into an empty lane is its own next head.
-  logic [2:0] stay_tag;
-  logic [2:0] after_tag;
-  logic [2:0] stay_link;
-  logic [2:0] after_link;
-  logic       head_pair;
-  logic       head_present;
-  logic       head_stale;
+  // The head stays on its entry while the entry's taker is ready for it, or
+  // while no taker is ready. Otherwise it moves, in turn, to an entry whose
+  // taker is ready, or to any held entry when its own has left. The choice
+  // is registered and kept one-hot, so the takers decode nothing.
+  logic [DEPTH-1:0] lone;
+  logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] candidates;
+  logic [DEPTH-1:0] after_head;
+  logic [DEPTH-1:0] turn;
+  logic [DEPTH-1:0] choice;
+  logic [DEPTH-1:0] next_head;
+  logic             keep;
+  logic             head_present;
+  logic             head_pair;
 
-  assign stay_tag   = (rx_valid && write_pointer == read_pointer) ? {rx_link, rx_mask[1]} : entry[read_pointer][130:128];
-  assign after_tag  = (rx_valid && write_pointer == read_after) ? {rx_link, rx_mask[1]} : entry[read_after][130:128];
-  assign stay_link  = 3'b001 << stay_tag[2:1];
-  assign after_link = 3'b001 << after_tag[2:1];
+  assign lone       = ~pair_next | skip_next;
+  assign ready      = take_ready | (take_lone & lone);
+  assign candidates = (|(live_next & ready)) ? live_next & ready : live_next;
+  assign after_head = ~(head_at | (head_at - DEPTH'(1)));
+  assign turn       = (|(candidates & after_head)) ? candidates & after_head : candidates;
+  assign choice     = turn & ~(turn - DEPTH'(1));
+  assign keep       = |(head_at & live_next & (ready | {DEPTH{~|(live_next & ready)}}));
+  assign next_head  = keep ? head_at : choice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,15 +190,14 @@ module scu_dma_lane (
       head_on_link <= '0;
       head_pair    <= 1'b0;
     end else begin
-      head_present <= next_count != 2'd0;
-      head_on_link <= lane_pop ? after_link : stay_link;
-      head_pair    <= lane_pop ? after_tag[0] : stay_tag[0];
+      head_present <= |next_head;
+      head_on_link <= next_head;
+      head_pair    <= |(next_head & pair_next);
     end
   end
 
-  // The head entry is selected by a one-hot ring that turns with the pop.
-  // Each word has its own copy, which the attribute keeps from being merged,
-  // so that no select fans out to all 128 bits.
+  // Each word has its own copy of the head select, which the attribute keeps
+  // from being merged, so that no select fans out to all 128 bits.
   localparam int COPIES = 2;
   localparam int SLICE  = 128 / COPIES;
 
@@ -227,12 +208,14 @@ module scu_dma_lane (
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_select[k] <= DEPTH'(1);
-      end else if (lane_pop) begin
-        head_select[k] <= {head_select[k][DEPTH-2:0], head_select[k][DEPTH-1]};
+        head_select[k] <= '0;
+      end else begin
+        head_select[k] <= next_head;
       end
     end
   end
+
+  assign head_at = head_on_link;
 
   for (genvar k = 0; k < COPIES; k++) begin : g_head
     always_comb begin
@@ -244,14 +227,13 @@ module scu_dma_lane (
     end
   end
 
-  // Stale head, dropped by the lane itself
-  assign head_stale = |(head_select[0] & stale) || |(head_on_link & ~link_up);
-  assign head_valid = head_present && !head_stale;
-  assign lane_pop   = pop || (head_present && head_stale);
+  logic head_skip;
 
-  assign head_second = head_pair && !skip;
+  assign head_skip   = |(head_at & skip);
+  assign head_valid  = head_present && !(|(head_at & stale));
+  assign head_second = head_pair && !head_skip;
   assign head_word1  = head[127:64];
-  assign head_word0  = skip ? head_word1 : head[63:0];
+  assign head_word0  = head_skip ? head_word1 : head[63:0];
 
   // Word taken into the holding register of the head's channel
   assign head_hold_word = keep_second ? head_word1 : head_word0;
@@ -260,24 +242,19 @@ module scu_dma_lane (
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && count == 2'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && rx_link == 2'd3));
   assert property (@(posedge clk) disable iff (!rst_n) !((pop || take_first) && !head_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) lane_total <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(head_on_link));
 
-  // Entries counted per link match the lane, which holds at most DEPTH
-  assert property (@(posedge clk) disable iff (!rst_n)
-    4'(in_lane[0]) + 4'(in_lane[1]) + 4'(in_lane[2]) == 4'(count));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    4'(in_lane[0]) + 4'(in_lane[1]) + 4'(in_lane[2]) <= 4'(DEPTH));
-
-  // Every copy of the head select points at the read pointer's entry
-  for (genvar k = 0; k < COPIES; k++) begin : g_select_check
-    assert property (@(posedge clk) disable iff (!rst_n) head_select[k] == DEPTH'(1) << read_pointer);
+  // A link never has a second transfer while its entry holds one
+  for (genvar i = 0; i < 3; i++) begin : g_share
+    assert property (@(posedge clk) disable iff (!rst_n) !(arrive[i] && filled[i] && !leave[i]));
+    assert property (@(posedge clk) disable iff (!rst_n) link_total[i] <= 3'(LINK_CREDITS));
   end
 
-  // Credits and entries of a link stay within its own share
-  for (genvar i = 0; i < 3; i++) begin : g_share
-    assert property (@(posedge clk) disable iff (!rst_n) link_total[i] <= 3'(LINK_CREDITS));
+  // Every copy of the head select follows the head
+  for (genvar k = 0; k < COPIES; k++) begin : g_select_check
+    assert property (@(posedge clk) disable iff (!rst_n) head_select[k] == head_on_link);
   end
 
 endmodule

@@ -36,6 +36,8 @@ module scu_dma_recv (
   output logic        in_keep_second,
   output logic        in_take_first,
   output logic        in_pop,
+  output logic        take_ready,
+  output logic        take_lone,
 
   // Beat packing
   output logic        pack_request,
@@ -78,6 +80,7 @@ module scu_dma_recv (
   logic        emit;
   logic        keep_second;
   logic        absorb;
+  logic        drop;
   logic        capture;
   logic [3:0]  claimed;
   logic [2:0]  response_count;
@@ -129,17 +132,24 @@ module scu_dma_recv (
   // Words that arrive with nothing to pack them into
   // ===========================================================================
 
-  // An idle or finished channel keeps one word for its next move and drops
-  // the rest. Only a transfer that carried one word past the move, or one
-  // still in flight after an error, can arrive here.
+  // An idle or finished channel keeps a lone word for its next move, and a
+  // stopping one drops what arrives. Any other transfer stays in the lane's
+  // entry of the link until the next move walks, so that it is written whole
+  // and in order.
   assign absorb  = in_valid && !(busy && !stopping && walking);
-  assign capture = absorb && !held_valid && !(busy && stopping) && link_up;
+  assign drop    = absorb && busy && stopping;
+  assign capture = absorb && !(busy && stopping) && !held_valid && link_up && !in_second;
+
+  assign take_ready = busy && (stopping || (beat_ready && response_room));
+  assign take_lone  = !(busy && (stopping || walking)) && !held_valid && link_up;
 
   always_comb begin
     in_take_first = 1'b0;
     in_pop        = 1'b0;
-    if (absorb) begin
+    if (drop || capture) begin
       in_pop = 1'b1;
+    end else if (absorb) begin
+      in_pop = 1'b0;
     end else if (pack_grant && in_valid && !(single && held_valid)) begin
       if (!single && !held_valid) begin
         in_pop = 1'b1;

@@ -17,6 +17,7 @@ module scu_sf
   input  logic [PARTITIONS-1:0][63:0]   head_word1,
   input  logic [PARTITIONS-1:0][5:0]    outstanding,
   output logic [PARTITIONS-1:0]         head_pop,
+  output logic [LINKS-1:0]              route_open,
   output logic [LINKS-1:0]              credit_want,
 
   // Routes
@@ -40,6 +41,7 @@ module scu_sf
   input  logic [127:0]                  read_data,
 
   // Partition port bus, read data or a forwarded transfer
+  output logic                          read_hold,
   output logic [PARTITIONS-1:0]         forward_valid,
   output logic [1:0]                    port_link,
   output logic [1:0]                    port_mask,
@@ -173,6 +175,8 @@ module scu_sf
   for (genvar l = 0; l < LINKS; l++) begin : g_open
     assign link_open[l] = open_q[l] && open_index[l] == route_index[l];
   end
+
+  assign route_open = link_open;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_pop
     assign head_pop[p] = |(route_hit[LINKS_PER_PART*p +: LINKS_PER_PART]
@@ -453,7 +457,10 @@ module scu_sf
   // ===========================================================================
 
   // The route to send next is chosen a cycle ahead and kept while read data
-  // holds the bus, which keeps the arbiter off the data select.
+  // holds the bus, which keeps the arbiter off the data select. A transfer
+  // kept by read data lowers RREADY for one cycle, which frees the bus two
+  // cycles later, so read data that streams in every cycle cannot starve
+  // a route.
   logic [ROUTES-1:0] pick;
   logic [ROUTES-1:0] pick_grant;
   logic              pick_keep;
@@ -464,6 +471,7 @@ module scu_sf
   assign send      = pick & ready & {ROUTES{bus_free}};
   assign sending   = |send;
   assign pick_keep = |(pick & ready) && !bus_free;
+  assign read_hold = pick_keep;
 
   scu_top_arbiter #(.N(ROUTES)) u_send_arbiter (
     .clk     (clk),
@@ -537,5 +545,9 @@ module scu_sf
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(send));
+
+  // A kept transfer reaches the bus within two cycles
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(pick_keep && $past(pick_keep) && $past(pick_keep, 2)));
 
 endmodule
