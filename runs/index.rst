@@ -188,6 +188,9 @@ R59     f4f56b2     both        make          -0.494 / +0.725 /       -25.0 ns  
                                 signoff; top  +21.612 (top routed,                                                 SIGNOFF PASS scu_link
                                 routed, ECO   before its ECO)                                                      (recorded)
                                 running
+R60     173ac15     scu         global        -0.904 / +0.554 /       -92.4 ns     +0.020 ns    12,026      -      1.34 mm2, strip 56.8%        ``r60_top_groute_overflow.rst``
+                                route,        +21.481 (tree stage)                                                 (tree stage)
+                                stopped
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

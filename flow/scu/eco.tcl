@@ -102,9 +102,11 @@ proc buffer_slow_gates {block report} {
 # Filler would block every new cell, and goes back in after routing.
 remove_fillers
 
+# The adjustments are the global route stage's, so that the incremental
+# global route reads the routed block against the capacity it was routed in.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental
@@ -201,6 +203,15 @@ step_done "legalization"
 # -----------------------------------------------------------------------------
 
 global_route -end_incremental
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "Routing: $unrouted nets without wires before the detailed route"
 
 # R40's first round still fell from 322 to 276 markers in its eighth
 # iteration, all in the clock gates and buffers of the receive channels
