@@ -191,6 +191,11 @@ R59     f4f56b2     both        make          -0.494 / +0.725 /       -25.0 ns  
 R60     173ac15     scu         global        -0.904 / +0.554 /       -92.4 ns     +0.020 ns    12,026      -      1.34 mm2, strip 56.8%        ``r60_top_groute_overflow.rst``
                                 route,        +21.481 (tree stage)                                                 (tree stage)
                                 stopped
+R61     02d7a4a     scu         placement,    -                       -            -            -           -      -                            ``r61_top_place_grt.rst``
+                                placer
+                                stopped
+R62     02d7a4a     scu_link    sign-off      +0.159 / met / -        0            +0.030 ns    0           0      1,707,441 µm² die;           ``r62_link_signoff.rst``
+                                                                                                                   SIGNOFF PASS (recorded)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -2,9 +2,9 @@
 .. r60_top_groute_overflow.rst - top of the route mends, stopped at global route
 .. =============================================================================
 
-=====================================================================
+=======================================================
 R60: top of the route mends, global route over capacity
-=====================================================================
+=======================================================
 
 1. Run
 ======
@@ -75,14 +75,14 @@ weighted congestion of 1.10 to 1.16 and at most 1.06 in the worst 2% of
 tiles, and inflated no cell (+0.00%), because its estimate counts the
 vertical layers, which have room, with the horizontal ones, which do not.
 
-4. Fix
-======
+4. Fix tried
+============
 
-The placement now takes its congestion from the global router, with the
-route stage's layer adjustments set before it (``-routability_use_grt``,
-``flow/scu/place.tcl``), so that the routability iterations see the
-horizontal shortage and spread the groups before the tree stage. R61 runs
-it.
+The placement was to take its congestion from the global router, with the
+route stage's layer adjustments set before it (``-routability_use_grt``),
+so that the routability iterations would see the horizontal shortage. R61
+ran it, and the placer stopped with a floating-point exception; the option
+is out again.
 
 5. ECO rounds
 =============

@@ -31,6 +31,8 @@ scu_link,bench_idle_route_send_rate_pct,100
 scu_link,bench_idle_rx_line_rate_pct,100
 scu_link,bench_line_rate_pct,100
 scu_link,bench_ring_answer_cycles,6
+scu_link,bench_route_beside_sends_rate_pct,100.1
+scu_link,bench_sends_beside_route_rate_pct,100
 scu_link,bench_silent_rx_line_rate_pct,100
 scu_link,bench_slow_memory_line_rate_pct,100
 scu_link,bench_steady_end_ns,76381

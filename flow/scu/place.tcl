@@ -27,17 +27,10 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 source $::env(COMMON)/scu_link/padding.tcl
 
 # Routability-driven, as the partition is placed: on the frozen outline the
-# central logic packed the middle of the 570.8 um strip (R33). The
-# congestion is taken from the global router with the route stage's layer
-# adjustments. The default estimate counts every layer alike: in R60 it read
-# at most 1.06 of capacity and inflated nothing, while the global route
-# found 12,026 gcells over, nearly all short of horizontal tracks where the
-# routes' entries and both walkers met above partition 2.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
-global_placement -density 0.65 -timing_driven -routability_driven -routability_use_grt
+# central logic packed the middle of the 570.8 um strip (R33). Taking the
+# congestion from the global router instead stopped the placer with a
+# floating-point exception (R61).
+global_placement -density 0.65 -timing_driven -routability_driven
 step_done "global placement"
 
 # -----------------------------------------------------------------------------

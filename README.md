@@ -8,7 +8,7 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![The top of the current RTL after detailed routing, before its ECO, partitions merged (R59)](runs/scu_route.png)
+![The top of commit f4f56b2 after detailed routing, before its ECO, partitions merged (R59)](runs/scu_route.png)
 
 **Status.** The RTL was frozen and laid out to SIGNOFF PASS at both levels
 (commit 7f4dbfb, runs R47 and R53). Since then the RTL has changed to mend
@@ -19,43 +19,51 @@ never reach its next move (R54), and the store-and-forward routes hold
 their words in entries of their own, grant `rx_credit` only for a free
 entry and take a send credit only for a transfer they hold (section 5.3),
 so that an idle route leaves its send link's send channel at line rate.
-At commit f4f56b2 the bench passes every run at both levels, coverage and
-mutants pass at both levels, and the partition gives **SIGNOFF PASS**
-(`scu_link`, 29 checks, recorded, R59, on the layout of R55). **The top's
-layout of this RTL is open.** On 158 strip rows with shared tie cells
-(R57) it routes without overflow (R58); R59 routed it with 508 router
-markers left and clk_core setup at -0.494 ns (215 endpoints) and hold at
--0.152 ns before its ECO rounds, which were still running when this
-commit was made. The top's sign-off figures below are those of the frozen
-RTL (R47, R53) unless a cell names R57 to R59. **The design is not signed
-off.** Every figure names its run.
+Each link now owns its entry of the write FIFO lane, so a transfer brought
+by a credit of a disabled or moved route waits whole for the link's next
+taker, and a forwarded transfer lowers `m_axi_rready` for one cycle to
+reach the port bus (sections 5.3 and 6.3, commit 173ac15). At that commit
+the bench passes every run at both levels and coverage and mutants pass at
+both levels, and the partition gives **SIGNOFF PASS** (`scu_link`, 29
+checks, recorded, R62, on the layout of R55). **The top's layout of this RTL is open.**
+R59 routed the top of f4f56b2 with 508 router markers left, clk_core
+setup at -0.494 ns and hold at -0.152 ns, but its first ECO round rerouted
+the whole block. On 173ac15 the placement put the routes' entries and both
+walkers above partition 2, and global route ended 12,026 gcells over
+(R60). The top's sign-off figures below are those of the frozen RTL (R47,
+R53) unless a cell names R57 to R60. **The design is not signed off.**
+Every figure names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R59); `scu` -0.494 ns after routing, before the ECO, on the current RTL (R59); +0.095 ns in sign-off on the frozen RTL (R53) | R59, R53 |
-| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R59); `scu` PHY outputs +0.725 ns after routing (R59) | R59 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62); `scu` -0.494 ns after routing, before the ECO, on f4f56b2 (R59); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R59, R53 |
+| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62); `scu` PHY outputs +0.725 ns after routing on f4f56b2 (R59) | R62, R59 |
 | Ring clock | 25 MHz | `scu` +21.612 ns after routing (R59) | R59 |
-| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R59); `scu` -0.152 ns at 22 endpoints after routing, before the ECO (R59); +0.031 ns on the frozen RTL (R53) | R59, R53 |
-| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads; every link at line rate beside an ADD route in each partition; a send link at 100.0% with 29-cycle reads beside a route that carries nothing | R59 (bench in sign-off) |
-| Acknowledge return | <= 10 link cycles | 8 | R59 |
-| Ring answer | <= 8 ring cycles | 6 | R59 |
+| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62); `scu` -0.152 ns at 22 endpoints after routing, before the ECO, on f4f56b2 (R59); +0.031 ns on the frozen RTL (R53) | R62, R59, R53 |
+| Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads; every link at line rate beside an ADD route in each partition; a send link at 100.0% with 29-cycle reads beside a route that carries nothing; a route at 100.1% beside ten send moves | R62 (bench in sign-off); bench at 173ac15 |
+| Acknowledge return | <= 10 link cycles | 8 | R62 |
+| Ring answer | <= 8 ring cycles | 6 | R62 |
 | Utilization | 56% | `scu_link` 56.3% (R55); `scu` strip 57.1% after routing (R59) | R55, R59 |
 | Outline | about 2:1 | 4,247.2 x 2,271.78 um, 1.87:1 (158 strip rows) | R59 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (R55); 9,648,694 um2 (R59) | R55, R59 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 86.7% and 90% (R59); `scu` 86.7% and 75% at f4f56b2 | R59 |
-| Coverage | from RTL freeze | 100% of 503 at the partition; passes at the top | R59 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 86.7% and 90% (R62); `scu` 86.7% and 75% at 173ac15 | R62, CI run at 173ac15 |
+| Coverage | from RTL freeze | 100% of 503 at the partition; passes at the top | R62 |
 | Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.167 ns, PHY links 0.029 to 0.060 ns (R55); `scu` AXI 0.268 ns, partitions 0.227 to 0.569 ns, ring 0.028 ns on the frozen RTL (R53): **open** | own check; attempts R30, R48, R50 |
 | Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0 (R55); `scu` 0 of 1,802 trunks on the frozen RTL (R53) | own check, R55, R53 |
 | Scan shift, every chain | passes | 12 of 12 chains in the partition (R55); 68 of 68 at the top on the frozen RTL (R47); the current top has 21 chains of at most 583 flops (R59) | own check |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known, current RTL | own check |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.070% (R59); `scu` 0.128% on the frozen RTL (R47) | R59, R47 |
-| DRC, LVS | clean | `scu_link` clean, main and extra rules (R59); `scu` clean, main rules, frozen RTL (R47) | R59, R47 |
-| Power, workload | - | `scu_link` 17.29 mW (R59); `scu` 110.4 mW on the frozen RTL (R47) | R59, R47 |
-| Clock slew, typical corner | at most 150 ps | `scu_link` 108 ps (R59); `scu` 104 ps, frozen RTL (R47) | R59, R47 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.070% (R62); `scu` 0.128% on the frozen RTL (R47) | R62, R47 |
+| DRC, LVS | clean | `scu_link` clean, main and extra rules (R62); `scu` clean, main rules, frozen RTL (R47) | R62, R47 |
+| Power, workload | - | `scu_link` 17.29 mW (R62); `scu` 110.4 mW on the frozen RTL (R47) | R62, R47 |
+| Clock slew, typical corner | at most 150 ps | `scu_link` 108 ps (R62); `scu` 104 ps, frozen RTL (R47) | R62, R47 |
 
 Closed: the recovery mends with a bench case for each, which fails before
 its mend and passes now (R54; the idle route beside a send move in the
-slow_memory run, 67.0% before and 100.0% after); the partition's crossing
+slow_memory run, 67.0% before and 100.0% after), and likewise the route
+mends of 173ac15 (a route beside ten send moves in the sum run, 79.8%
+before and 100.1% after; a receive move after a disabled route in the
+restart run; moves beside a route moved onto a left credit in the
+recovery run); the partition's crossing
 list (R54); the partition's layout (R55) and its sign-off on the current
 RTL (R59); coverage in CI at both levels; the outline at RTL freeze at
 both levels; the rule report at zero for each rule at the partition. On
@@ -66,8 +74,12 @@ views (`make views`, integration notes in `doc/integration.rst`) were
 closed; they are to be made again on the current RTL. Open, each with its
 cause in the run records and its row in `signoff/pending`:
 
-- the top's layout and sign-off of the current RTL (R57 to R59), and with
-  it the top's own checks, flat timing, port skew and the views;
+- the top's layout and sign-off of the current RTL (R57 to R60), and with
+  it the top's own checks, flat timing, port skew and the views. Two
+  causes are open: the strip congests where the placement puts the large
+  central groups together (R60), and an ECO round's detailed route
+  restarts over the whole block although a new session keeps the routed
+  wires (R60, section 5);
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
@@ -76,12 +88,13 @@ cause in the run records and its row in `signoff/pending`:
   partition the tree stage's levelling, the level balancing and levelling
   on extracted parasitics (R48, 0.314 ns) failed, since one buffer stage
   at the slow corner is about 0.3 ns against lags of 0.09 to 0.2 ns;
-- six findings of the review of the routes' credit scheme (design review,
-  section 6): a route starved by a streaming send channel on its send link
-  or by read data on the shared port bus, an `rx_credit` left behind by a
-  disabled route, two routes on one send link, a route tied to a send link
-  that never comes back, and cycles of routes (now forbidden in the SCU
-  interface, section 6.3). The RTL is not changed for them;
+- four findings of the review of the routes' credit scheme (design
+  review, section 6): a route starved by a streaming send channel on its
+  send link, two routes on one send link, a route tied to a send link that
+  never comes back, and cycles of routes (forbidden in the SCU interface,
+  section 6.3). The RTL is not changed for them. The review's findings of
+  an `rx_credit` left behind by a disabled route and of read data holding
+  the port bus are mended, each with a bench case;
 - four of the 30 mutants survive at each level, and two and five of the
   20 in control at the partition and the top; each is equivalent at the
   ports or in zero-delay simulation, needs over 1.6 ms
@@ -89,7 +102,7 @@ cause in the run records and its row in `signoff/pending`:
   survivors in the reset handshake (a side that clears its pointer before
   it sees the other side in reset) change only what a metastable sample
   would take, which simulation cannot show, and stand on the reasoning of
-  the specification, section 3 rule 1. The bench's runs take 45 to 61 s
+  the specification, section 3 rule 1. The bench's runs take 45 to 63 s
   against the 40 s that `signoff` advises;
 - the top's DRC runs the kit's main rules only (`extra_rules = false`, as
   the release bars do above 10,000 cells), because two of its extra decks
