@@ -196,6 +196,9 @@ R61     02d7a4a     scu         placement,    -                       -         
                                 stopped
 R62     02d7a4a     scu_link    sign-off      +0.159 / met / -        0            +0.030 ns    0           0      1,707,441 µm² die;           ``r62_link_signoff.rst``
                                                                                                                    SIGNOFF PASS (recorded)
+R63     a1a11bf     scu         ECO round 1   -9.206 / +0.722 /       -6,180.6 ns  -2.166 ns    -           0      67,752 cells, strip 57.2%    ``r63_eco_route_trial.rst``
+                                trial on      +21.611 (after the
+                                R59's top     round)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

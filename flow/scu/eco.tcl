@@ -202,8 +202,17 @@ step_done "legalization"
 # Routing
 # -----------------------------------------------------------------------------
 
-global_route -end_incremental
+# Congestion is allowed here. Otherwise the incremental global route, on
+# finding a gcell over after it reroutes the changed nets, rips up every net
+# through such gcells and drops their wires: in a trial of R59's first round
+# 836 changed nets became 4,382 without wires, most of them long nets of the
+# strip's centre, and the detailed route started over (85,824 markers after
+# its first iteration). With the flag 842 nets lose their wires, and the
+# first iteration ends at 14,950 markers after 4 min 20 s (R63).
+global_route -end_incremental -allow_congestion
 
+# A round whose changed nets grow by more than a fifth stops here, before a
+# detailed route that would take hours.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -211,7 +220,10 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "Routing: $unrouted nets without wires before the detailed route"
+puts "Routing: $unrouted nets without wires before the detailed route, $rerouted changed"
+if {$unrouted > 1.2 * $rerouted + 50} {
+  error "the incremental global route left $unrouted nets without wires for $rerouted changed ones"
+}
 
 # R40's first round still fell from 322 to 276 markers in its eighth
 # iteration, all in the clock gates and buffers of the receive channels

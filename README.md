@@ -28,7 +28,7 @@ both levels, and the partition gives **SIGNOFF PASS** (`scu_link`, 29
 checks, recorded, R62, on the layout of R55). **The top's layout of this RTL is open.**
 R59 routed the top of f4f56b2 with 508 router markers left, clk_core
 setup at -0.494 ns and hold at -0.152 ns, but its first ECO round rerouted
-the whole block. On 173ac15 the placement put the routes' entries and both
+the whole block, a fault of the round now mended (R63). On 173ac15 the placement put the routes' entries and both
 walkers above partition 2, and global route ended 12,026 gcells over
 (R60). The top's sign-off figures below are those of the frozen RTL (R47,
 R53) unless a cell names R57 to R60. **The design is not signed off.**
@@ -75,11 +75,13 @@ closed; they are to be made again on the current RTL. Open, each with its
 cause in the run records and its row in `signoff/pending`:
 
 - the top's layout and sign-off of the current RTL (R57 to R60), and with
-  it the top's own checks, flat timing, port skew and the views. Two
-  causes are open: the strip congests where the placement puts the large
-  central groups together (R60), and an ECO round's detailed route
-  restarts over the whole block although a new session keeps the routed
-  wires (R60, section 5);
+  it the top's own checks, flat timing, port skew and the views. The
+  strip congests where the placement puts the large central groups
+  together (R60, R61). The ECO round's restart over the whole block is
+  mended: its incremental global route dropped the wires of every net
+  through a gcell left over, and now allows that congestion, so a round
+  on R59's database routes to 0 markers in 67 min; its timing after the
+  round (-9.206 ns, a 2.12 pF load on one buffer) is not yet read (R63);
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
