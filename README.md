@@ -25,14 +25,15 @@ taker, and a forwarded transfer lowers `m_axi_rready` for one cycle to
 reach the port bus (sections 5.3 and 6.3, commit 173ac15). At that commit
 the bench passes every run at both levels and coverage and mutants pass at
 both levels, and the partition gives **SIGNOFF PASS** (`scu_link`, 29
-checks, recorded, R62, on the layout of R55). **The top's layout of this RTL is open.**
-R59 routed the top of f4f56b2 with 508 router markers left, clk_core
-setup at -0.494 ns and hold at -0.152 ns, but its first ECO round rerouted
-the whole block, a fault of the round now mended (R63). On 173ac15 the placement put the routes' entries and both
-walkers above partition 2, and global route ended 12,026 gcells over
-(R60). The top's sign-off figures below are those of the frozen RTL (R47,
-R53) unless a cell names R57 to R60. **The design is not signed off.**
-Every figure names its run.
+checks, recorded, R62, on the layout of R55). **The top's layout of this
+RTL is open.** R59 routed the top of f4f56b2 with 508 router markers
+left, clk_core setup at -0.494 ns and hold at -0.152 ns, but its first
+ECO round rerouted the whole block, a fault of the round now mended
+(R63). On 173ac15 the placement put the routes' entries and both walkers
+above partition 2, and global route ended 12,026 gcells over (R60). The
+top's sign-off figures below are those of the frozen RTL (R47, R53)
+unless a cell names R57 to R60. **The design is not signed off.** Every
+figure names its run; this README stands at commit 172e703.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
