@@ -102,11 +102,11 @@ ascend from west to east or from south to north.
 =======  ===========================================  =====  =========================  ============
 Edge     Pins, in order                               Count  Position                   Pitch
 =======  ===========================================  =====  =========================  ============
-north    ``m_axi_*`` of the AR, AW, B, R and W        410    x 1,135.20 to 3,112.80 µm  4.80 µm
-         channels, each channel's signals in name
-         order
+north    ``m_axi_*`` of the R, W, B, AW and AR        410    x 1,135.20 to 3,112.80 µm  4.80 µm
+         channels, in that order, each channel's
+         signals in name order
 north    ``irq``, ``rst_core_n``, ``clk_core``,       3      x 2,119.20 to 2,128.80 µm  4.80 µm
-         between ``m_axi_rdata[78]`` and ``[79]``
+         between ``m_axi_wdata[67]`` and ``[68]``
 south    ``phy_*`` in 12 groups, links 0 to 11 from   432    x 288.00 to 3,928.80 µm    0.96 µm
          west to east. Each group holds its link's       
          ``rx_data``, ``rx_sop``, ``rx_valid``,          

@@ -252,8 +252,15 @@ proc spread_pins {names layer edge from to} {
   }
 }
 
-# North: AXI master centred over partitions 1 and 2, core clock at the middle
-set north [port_names m_axi_*]
+# North: AXI master centred over partitions 1 and 2, core clock at the middle.
+# The data channels lie at the centre, where the 128-bit paths to the four
+# partitions start, and the address channels at the east end, next to the
+# descriptor memory that loads the walkers behind them. In name order, AR
+# sat at the west end and AW in the middle, which stretched each walker's
+# registers over 3 mm of the strip, field by field, and put 2,225 nets
+# across one column of the strip against about 2,075 horizontal tracks.
+set north [concat [port_names m_axi_r*] [port_names m_axi_w*] [port_names m_axi_b*] \
+             [port_names m_axi_aw*] [port_names m_axi_ar*]]
 set middle [expr {[llength $north] / 2}]
 set north [linsert $north $middle irq rst_core_n clk_core]
 spread_pins $north Metal4 north [expr {$link_x0 + $link_pitch}] [expr {$link_x0 + 2 * $link_pitch + $link_width}]
