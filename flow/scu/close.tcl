@@ -196,10 +196,66 @@ foreach line [split $fanout_text \n] {
   incr fanout_buffers
 }
 
+# -----------------------------------------------------------------------------
+# Slow stages of failing setup paths
+# -----------------------------------------------------------------------------
+
+# Sizing cannot mend a gate of the smallest drive on a long wire: after the
+# chain's last round in R64 a sg13g2_nand4_1 took 1.44 ns into 96 fF on the
+# way to a port clock gate's enable (-0.135 ns), and a fanout buffer of drive
+# 1 took 0.97 ns into 0.2 pF on another path to it. On every path within
+# 0.05 ns of failing, a stage whose output slew exceeds 0.8 ns is mended: a
+# buffer or inverter takes drive 8, and a logic gate gets a sg13g2_buf_8
+# beside it for all its loads. Paths are read in functional mode, which
+# eco.tcl restores after this script.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set stage_slew_bound 0.8
+set stages_upsized 0
+set stage_buffers 0
+set mended {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max 0.05 -sort_by_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $stage_slew_bound} continue
+    set iterm [find_iterm $block [get_full_name $pin]]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getName] in $mended || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^sg13g2_(dly|sdf|df|dll|slgcp|lgcp)} $master]} continue
+    lappend mended [$inst getName]
+    set slew [format %.3f [get_property $pin slew_max]]
+
+    if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} $master -> family kind size]} {
+      if {$size >= 8} continue
+      $inst swapMaster [$db findMaster ${family}_8]
+      puts $close_report "slow stage: [$inst getName] $master to ${family}_8, $slew ns"
+      incr stages_upsized
+      continue
+    }
+
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [sta_name $other]]
+      }
+    }
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_stage_buffer_$stage_buffers -net_name eco_stage_net_$stage_buffers
+    puts $close_report "slow stage: [$inst getName] ($master), $slew ns, gets eco_stage_buffer_$stage_buffers for [llength $loads] loads"
+    incr stage_buffers
+  }
+}
+
 puts $close_report [format "%-22s %12d" "fanout buffers" $fanout_buffers]
 puts $close_report [format "%-22s %12d" "clock pins moved" $clock_moves]
 puts $close_report [format "%-22s %12d" "clock leaves upsized" $clock_upsized]
 puts $close_report [format "%-22s %12d" "registers upsized" $registers_upsized]
 puts $close_report [format "%-22s %12d" "load buffers" $load_buffers]
+puts $close_report [format "%-22s %12d" "slow stages upsized" $stages_upsized]
+puts $close_report [format "%-22s %12d" "slow stage buffers" $stage_buffers]
 close $close_report
 step_done "closing repairs"
