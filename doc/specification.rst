@@ -722,9 +722,16 @@ south edge, grouped by link, and the core-side pins on the north edge.
 Above each partition the strip holds only the port registers of that
 partition. The channel states, the scheduler, the AXI master and the
 store-and-forward path sit in the centre, under the AXI pins, which are centred
-on the north edge over partitions 1 and 2. The descriptor memory sits at the
+on the north edge over partitions 1 and 2. The read and write data channels
+lie in the middle of that row, where the 128-bit paths to the four
+partitions start, and the address channels at its east end. Both DMA
+walkers therefore sit between their address pins and the descriptor
+memory, which loads every field of theirs. With the address channels in
+the middle of the row and at its west end, the walkers' fields were spread
+over 3 mm of the strip and one column of it carried 2,225 nets against
+about 2,075 horizontal tracks (R64). The descriptor memory sits at the
 north-east corner above partition 3 with its pins facing south, over a band of
-about 450 µm of the 570.8 µm strip that holds the port registers of partition
+about 475 µm of the 597.2 µm strip that holds the port registers of partition
 3 and the interface of the memory. The ring node and the global registers sit
 at the west end by the ring pins. The 128-bit paths are registered at the AXI
 side and at each partition port, so the longest hop runs from the centre to
@@ -733,7 +740,7 @@ the far end of partition 0 or 3, about 2.1 mm on the frozen outline.
 Horizontal tracks are the strip's scarce routing resource. At the top's
 global route every gcell over capacity lay in the columns of the supply
 stacks near the centre, while Metal4 carried 13% and Metal2 34% of their
-tracks (R36). The top therefore holds back 0.15 of Metal3 in global
+tracks (R36). The top therefore holds back 0.05 of Metal3 in global
 routing, against 0.30 in the partition, and its clock nets carry no
 non-default rule. Rows exist only in the strip and the south gap, so a cell
 that a repair puts in a channel between partitions is moved up into the

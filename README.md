@@ -8,7 +8,7 @@ and recover from errors by acknowledgement and resend. The top (`scu`) holds
 routes with an FP64 adder for global sums, and a register ring node. The core
 clock is 140 MHz, the link clock 100 MHz and the ring clock 25 MHz.
 
-![The top of commit f4f56b2 after detailed routing, before its ECO, partitions merged (R59)](runs/scu_route.png)
+![The top of the current RTL after detailed routing, before its ECO, partitions merged (R64)](runs/scu_route.png)
 
 **Status.** The RTL was frozen and laid out to SIGNOFF PASS at both levels
 (commit 7f4dbfb, runs R47 and R53). Since then the RTL has changed to mend
@@ -17,41 +17,41 @@ take a reset of either domain on each side's own clock edges
 (specification, section 3 rule 1), a link's words from before a restart
 never reach its next move (R54), and the store-and-forward routes hold
 their words in entries of their own, grant `rx_credit` only for a free
-entry and take a send credit only for a transfer they hold (section 5.3),
-so that an idle route leaves its send link's send channel at line rate.
-Each link now owns its entry of the write FIFO lane, so a transfer brought
-by a credit of a disabled or moved route waits whole for the link's next
+entry and take a send credit only for a transfer they hold (section 5.3).
+Each link owns its entry of the write FIFO lane, so a transfer brought by
+a credit of a disabled or moved route waits whole for the link's next
 taker, and a forwarded transfer lowers `m_axi_rready` for one cycle to
-reach the port bus (sections 5.3 and 6.3, commit 173ac15). At that commit
-the bench passes every run at both levels and coverage and mutants pass at
-both levels, and the partition gives **SIGNOFF PASS** (`scu_link`, 29
-checks, recorded, R62, on the layout of R55). **The top's layout of this
-RTL is open.** R59 routed the top of f4f56b2 with 508 router markers
-left, clk_core setup at -0.494 ns and hold at -0.152 ns, but its first
-ECO round rerouted the whole block, a fault of the round now mended
-(R63). On 173ac15 the placement put the routes' entries and both walkers
-above partition 2, and global route ended 12,026 gcells over (R60). The
-top's sign-off figures below are those of the frozen RTL (R47, R53)
-unless a cell names R57 to R60. **The design is not signed off.** Every
-figure names its run; this README stands at commit 172e703.
+reach the port bus (sections 5.3 and 6.3, commit 173ac15, the RTL at the
+head). The bench passes every run at both levels, with a case for each
+fault that fails before its mend, and coverage and mutants pass at both
+levels. The partition gives **SIGNOFF PASS** (`scu_link`, 30 checks, R64,
+on a build folder rebuilt from empty; recorded in R62). The top of the
+current RTL is laid out (R64): with the AXI address channels at the east
+end of the north pin row, next to the descriptor memory, global route has
+no overflow, the detailed route leaves 12 markers and the ECO rounds route
+to 0. After the closing rounds one endpoint stays at -0.033 ns of setup
+and hold is met, so the top's sign-off has not yet run on this layout.
+The last finished and signed-off layout of the top is of commit 7f4dbfb
+(R47, R53). **The design is not signed off.** Every figure names its
+run; this README stands at commit 1d9a157.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62); `scu` -0.494 ns after routing, before the ECO, on f4f56b2 (R59); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R59, R53 |
-| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62); `scu` PHY outputs +0.725 ns after routing on f4f56b2 (R59) | R62, R59 |
-| Ring clock | 25 MHz | `scu` +21.612 ns after routing (R59) | R59 |
-| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62); `scu` -0.152 ns at 22 endpoints after routing, before the ECO, on f4f56b2 (R59); +0.031 ns on the frozen RTL (R53) | R62, R59, R53 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62, R64); `scu` -0.033 ns at one endpoint after the closing ECO rounds, not signed off (R64); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
+| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62, R64); `scu` PHY outputs +0.726 ns after the closing ECO rounds (R64) | R62, R64 |
+| Ring clock | 25 MHz | `scu` +21.566 ns after the closing ECO rounds (R64) | R64 |
+| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62, R64); `scu` +0.031 ns after the closing ECO rounds (R64), +0.031 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
 | Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads; every link at line rate beside an ADD route in each partition; a send link at 100.0% with 29-cycle reads beside a route that carries nothing; a route at 100.1% beside ten send moves | R62 (bench in sign-off); bench at 173ac15 |
 | Acknowledge return | <= 10 link cycles | 8 | R62 |
 | Ring answer | <= 8 ring cycles | 6 | R62 |
-| Utilization | 56% | `scu_link` 56.3% (R55); `scu` strip 57.1% after routing (R59) | R55, R59 |
-| Outline | about 2:1 | 4,247.2 x 2,271.78 um, 1.87:1 (158 strip rows) | R59 |
-| Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (R55); 9,648,694 um2 (R59) | R55, R59 |
+| Utilization | 56% | `scu_link` 56.3% (R55); `scu` strip 56.8% after the closing ECO rounds (R64) | R55, R64 |
+| Outline | about 2:1 | 4,247.2 x 2,271.78 um, 1.87:1 (158 strip rows) | R64 |
+| Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (R55); 9,648,694 um2 (R64) | R55, R64 |
 | Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 86.7% and 90% (R62); `scu` 86.7% and 75% at 173ac15 | R62, CI run at 173ac15 |
 | Coverage | from RTL freeze | 100% of 503 at the partition; passes at the top | R62 |
 | Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.167 ns, PHY links 0.029 to 0.060 ns (R55); `scu` AXI 0.268 ns, partitions 0.227 to 0.569 ns, ring 0.028 ns on the frozen RTL (R53): **open** | own check; attempts R30, R48, R50 |
 | Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0 (R55); `scu` 0 of 1,802 trunks on the frozen RTL (R53) | own check, R55, R53 |
-| Scan shift, every chain | passes | 12 of 12 chains in the partition (R55); 68 of 68 at the top on the frozen RTL (R47); the current top has 21 chains of at most 583 flops (R59) | own check |
+| Scan shift, every chain | passes | 12 of 12 chains in the partition (R55); 68 of 68 at the top on the frozen RTL (R47); the current top has 21 chains of at most 580 flops, not yet flushed (R64) | own check |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known, current RTL | own check |
 | Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.070% (R62); `scu` 0.128% on the frozen RTL (R47) | R62, R47 |
 | DRC, LVS | clean | `scu_link` clean, main and extra rules (R62); `scu` clean, main rules, frozen RTL (R47) | R62, R47 |
@@ -66,8 +66,10 @@ before and 100.1% after; a receive move after a disabled route in the
 restart run; moves beside a route moved onto a left credit in the
 recovery run); the partition's crossing
 list (R54); the partition's layout (R55) and its sign-off on the current
-RTL (R59); coverage in CI at both levels; the outline at RTL freeze at
-both levels; the rule report at zero for each rule at the partition. On
+RTL (R62, and again on a rebuilt build folder in R64); the top's
+congestion on the current RTL (R64: the address channels moved next to
+the descriptor memory, global route without overflow); coverage in CI
+at both levels; the outline at RTL freeze at both levels; the rule report at zero for each rule at the partition. On
 the frozen RTL (commit 7f4dbfb) the top's ECO, one `make signoff` from an
 empty build folder with SIGNOFF PASS at both levels (R47), the rule report
 at zero at the top (R53), flat timing across both levels and the hand-off
@@ -75,14 +77,12 @@ views (`make views`, integration notes in `doc/integration.rst`) were
 closed; they are to be made again on the current RTL. Open, each with its
 cause in the run records and its row in `signoff/pending`:
 
-- the top's layout and sign-off of the current RTL (R57 to R60), and with
-  it the top's own checks, flat timing, port skew and the views. The
-  strip congests where the placement puts the large central groups
-  together (R60, R61). The ECO round's restart over the whole block is
-  mended: its incremental global route dropped the wires of every net
-  through a gcell left over, and now allows that congestion, so a round
-  on R59's database routes to 0 markers in 67 min; its timing after the
-  round (-9.206 ns, a 2.12 pF load on one buffer) is not yet read (R63);
+- the top's sign-off of the current RTL, and with it the top's own
+  checks, flat timing, port skew and the views. Its layout is routed and
+  its ECO rounds route to 0 markers, but after the closing rounds one
+  endpoint, the enable of partition 1's send port clock gate, stays at
+  -0.033 ns, at the end of a cone that gathers `link_up` from the port
+  registers of all four partitions (R64);
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
