@@ -204,13 +204,15 @@ foreach line [split $fanout_text \n] {
 # chain's last round in R64 a sg13g2_nand4_1 took 1.44 ns into 96 fF on the
 # way to a port clock gate's enable (-0.135 ns), and a fanout buffer of drive
 # 1 took 0.97 ns into 0.2 pF on another path to it. On every path within
-# 0.05 ns of failing, a stage whose output slew exceeds 0.8 ns is mended: a
+# 0.05 ns of failing, a stage whose output slew exceeds 0.5 ns is mended: a
 # buffer or inverter takes drive 8, and a logic gate gets a sg13g2_buf_8
-# beside it for all its loads. Paths are read in functional mode, which
-# eco.tcl restores after this script.
+# beside it for all its loads. With a bound of 0.8 ns the enable's third
+# path, through three stages at 0.63 to 0.74 ns, stayed at -0.033 ns.
+# Paths are read in functional mode, which eco.tcl restores after this
+# script.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set stage_slew_bound 0.8
+set stage_slew_bound 0.5
 set stages_upsized 0
 set stage_buffers 0
 set mended {}
