@@ -199,7 +199,7 @@ R62     02d7a4a     scu_link    sign-off      +0.159 / met / -        0         
 R63     a1a11bf     scu         ECO round 1   -9.206 / +0.722 /       -6,180.6 ns  -2.166 ns    -           0      67,752 cells, strip 57.2%    ``r63_eco_route_trial.rst``
                                 trial on      +21.611 (after the
                                 R59's top     round)
-R64     2bfd27a     both        layouts       -0.033 / +0.726 /       -0.033 ns    +0.031 ns    0           0      68,011 cells, strip 56.8%;   ``r64_top_pin_order.rst``
+R64     e8ea22a     both        layouts       +0.144 / +0.726 /       0            +0.031 ns    0           0      68,012 cells, strip 56.8%;   ``r64_top_pin_order.rst``
                                 rebuilt;      +21.566 (after the                                                   SIGNOFF PASS scu_link
                                 top routed,   closing rounds)
                                 ECO chain

@@ -156,31 +156,37 @@ step.
 7. Closing rounds
 =================
 
-The closing stage ran from round 7 with the new step, which mended one
-stage in each of its two repair rounds:
+The closing stage first ran from round 7 with the new step at a bound of
+0.8 ns, which mended one stage in each of its two repair rounds:
 
 .. code-block:: text
 
    7_eco_8   slow stage: fanout41797 sg13g2_buf_1 to sg13g2_buf_8, 1.262 ns
    7_eco_9   slow stage: _68694_ (sg13g2_nand4_1), 1.719 ns, gets eco_stage_buffer_0 for 1 loads
 
-=====  ===============================  ==========  ==========  =======
-Round  Kind                             Setup       Hold        Markers
-=====  ===============================  ==========  ==========  =======
-8      closing repairs, sizing          -0.054 ns   +0.029 ns   0
-9      closing repairs, sizing          -0.038 ns   +0.031 ns   0
-10     sizing only                      -0.033 ns   +0.031 ns   0
-=====  ===============================  ==========  ==========  =======
+Each round's worst path to the clock gate's enable started at another
+register, because the enable gathers ``link_up`` from the port registers
+of all four partitions, 4 mm apart, through a cone of small gates. After
+round 10 the worst path ran from ``g_port[3].u_port.link_up_q[1]``
+through a fanout buffer of drive 1 (0.74 ns slew), a ``sg13g2_buf_2``
+into 0.2 pF (0.63 ns) and a ``sg13g2_o21ai_1`` into 41 fF (0.65 ns), each
+under the bound. A trial round with a bound of 0.5 ns on round 9's
+database mended those three stages and read clk_core +0.146 ns with hold
+at +0.031 ns and 0 markers, so the bound became 0.5 ns (commit
+``e8ea22a``) and the closing stage ran again from round 7.
 
-Each round's worst path to the clock gate's enable starts at another
-register, because the gate's enable gathers ``link_up`` from the port
-registers of all four partitions, 4 mm apart, through a cone of small
-gates. After round 10 the worst path ran from
-``g_port[3].u_port.link_up_q[1]`` through a fanout buffer of drive 1
-(0.74 ns slew), a ``sg13g2_buf_2`` into 0.2 pF (0.63 ns) and a
-``sg13g2_o21ai_1`` into 41 fF (0.65 ns), each under the step's bound of
-0.8 ns. The block ends the stage at 68,011 cells and a strip utilization
-of 56.8%.
+=====  =========================  ==================  ==================  =======
+Round  Kind                       Setup, bound 0.8    Setup, bound 0.5    Markers
+=====  =========================  ==================  ==================  =======
+8      closing repairs, sizing    -0.054 ns           +0.128 ns           0
+9      closing repairs, sizing    -0.038 ns           +0.144 ns           0
+10     sizing only                -0.033 ns           +0.144 ns           0
+=====  =========================  ==================  ==================  =======
+
+With the bound of 0.5 ns round 8 upsized the fanout buffer and buffered
+the ``sg13g2_o21ai_1``, and round 9 found nothing more to mend. Hold
+ended at +0.031 ns at the fast corner, and the block at 68,012 cells and a
+strip utilization of 56.8%.
 
 8. Left unchecked
 =================

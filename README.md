@@ -29,15 +29,16 @@ on a build folder rebuilt from empty; recorded in R62). The top of the
 current RTL is laid out (R64): with the AXI address channels at the east
 end of the north pin row, next to the descriptor memory, global route has
 no overflow, the detailed route leaves 12 markers and the ECO rounds route
-to 0. After the closing rounds one endpoint stays at -0.033 ns of setup
-and hold is met, so the top's sign-off has not yet run on this layout.
+to 0. After the closing rounds clk_core setup reads +0.144 ns and hold
++0.031 ns on sign-off's extraction; the top's sign-off and own checks on
+this layout have not yet finished.
 The last finished and signed-off layout of the top is of commit 7f4dbfb
 (R47, R53). **The design is not signed off.** Every figure names its
-run; this README stands at commit 1d9a157.
+run; this README stands at commit e8ea22a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62, R64); `scu` -0.033 ns at one endpoint after the closing ECO rounds, not signed off (R64); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62, R64); `scu` +0.144 ns after the closing ECO rounds, not signed off (R64); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
 | Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62, R64); `scu` PHY outputs +0.726 ns after the closing ECO rounds (R64) | R62, R64 |
 | Ring clock | 25 MHz | `scu` +21.566 ns after the closing ECO rounds (R64) | R64 |
 | Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62, R64); `scu` +0.031 ns after the closing ECO rounds (R64), +0.031 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
@@ -79,10 +80,9 @@ cause in the run records and its row in `signoff/pending`:
 
 - the top's sign-off of the current RTL, and with it the top's own
   checks, flat timing, port skew and the views. Its layout is routed and
-  its ECO rounds route to 0 markers, but after the closing rounds one
-  endpoint, the enable of partition 1's send port clock gate, stays at
-  -0.033 ns, at the end of a cone that gathers `link_up` from the port
-  registers of all four partitions (R64);
+  its ECO rounds route to 0 markers with clk_core at +0.144 ns and hold
+  at +0.031 ns (R64), but neither its sign-off nor its own checks have
+  finished on it;
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
