@@ -203,6 +203,9 @@ R64     e8ea22a     both        layouts       +0.144 / +0.726 /       0         
                                 rebuilt;      +21.566 (after the                                                   SIGNOFF PASS scu_link
                                 top routed,   closing rounds)
                                 ECO chain
+R65     e8ea22a     scu         sign-off,     met in sign-off         0            met          0           0      SIGNOFF FAIL: size (45,229   ``r65_top_signoff.rst``
+                                own checks                                                                         cells against 39,000), drc
+                                                                                                                   (1 NW.b1 marker)
 ======  ==========  ==========  ============  ======================  ===========  ===========  ==========  =====  ===========================  ==================================
 
 Hold in R05 is before the clock tree; the tree stage of the partition met hold

@@ -29,35 +29,44 @@ on a build folder rebuilt from empty; recorded in R62). The top of the
 current RTL is laid out (R64): with the AXI address channels at the east
 end of the north pin row, next to the descriptor memory, global route has
 no overflow, the detailed route leaves 12 markers and the ECO rounds route
-to 0. After the closing rounds clk_core setup reads +0.144 ns and hold
-+0.031 ns on sign-off's extraction; the top's sign-off and own checks on
-this layout have not yet finished.
+to 0, with clk_core setup at +0.144 ns and hold at +0.031 ns on
+sign-off's extraction. The top's sign-off on this layout (R65) passes
+timing, LVS, IR drop, the bench and 25 other checks and fails three. In
+`size` the top has 45,229 cells of its own against at most 39,000,
+because the route and lane mends added about 7,000 cells to the frozen
+RTL's 38,259. In `drc` one rule breaks (NW.b1, PWell under 1.8 µm between
+the descriptor memory's NWell and a row of tie cells below it). `record`
+compares with the frozen RTL's recorded figures. Of the top's own checks the rule report fails on one clock
+trunk exception (0.96 µm of `clk_ring` on Metal3 beside its port pin) and
+the port-register spread stays the listed miss; flat timing, scan shift,
+utilization and the four-state reset check pass.
 The last finished and signed-off layout of the top is of commit 7f4dbfb
 (R47, R53). **The design is not signed off.** Every figure names its
-run; this README stands at commit e8ea22a.
+run; this README stands at commit e8ea22a, its
+figures at runs R64 and R65.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62, R64); `scu` +0.144 ns after the closing ECO rounds, not signed off (R64); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
-| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62, R64); `scu` PHY outputs +0.726 ns after the closing ECO rounds (R64) | R62, R64 |
-| Ring clock | 25 MHz | `scu` +21.566 ns after the closing ECO rounds (R64) | R64 |
-| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62, R64); `scu` +0.031 ns after the closing ECO rounds (R64), +0.031 ns in sign-off on the frozen RTL (R53) | R62, R64, R53 |
+| Core clock, slow corner | 140 MHz | `scu_link` worst setup +0.159 ns over both clocks in sign-off (R62, R64); `scu` +0.145 ns in sign-off of the current RTL's layout, which fails other checks (R65); +0.095 ns in sign-off on the frozen RTL (R53) | R62, R65, R53 |
+| Link clock, slow corner | 100 MHz | `scu_link` met in sign-off (R62, R64); `scu` met in sign-off, PHY outputs +0.726 ns after the closing ECO rounds (R64, R65) | R62, R64, R65 |
+| Ring clock | 25 MHz | `scu` met in sign-off, +21.566 ns after the closing ECO rounds (R64, R65) | R64, R65 |
+| Hold, slow and fast corners | met | `scu_link` +0.030 ns (R62, R64); `scu` +0.031 ns in sign-off (R65), +0.031 ns on the frozen RTL (R53) | R62, R65, R53 |
 | Line rate, least of 24 directions | >= 99% | 100.0%, and 100.0% with 29-cycle reads; every link at line rate beside an ADD route in each partition; a send link at 100.0% with 29-cycle reads beside a route that carries nothing; a route at 100.1% beside ten send moves | R62 (bench in sign-off); bench at 173ac15 |
 | Acknowledge return | <= 10 link cycles | 8 | R62 |
 | Ring answer | <= 8 ring cycles | 6 | R62 |
 | Utilization | 56% | `scu_link` 56.3% (R55); `scu` strip 56.8% after the closing ECO rounds (R64) | R55, R64 |
 | Outline | about 2:1 | 4,247.2 x 2,271.78 um, 1.87:1 (158 strip rows) | R64 |
 | Die area goals | `scu_link` <= 1,710,000 um2, `scu` <= 9,650,000 um2 | 1,707,441 um2 (R55); 9,648,694 um2 (R64) | R55, R64 |
-| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 86.7% and 90% (R62); `scu` 86.7% and 75% at 173ac15 | R62, CI run at 173ac15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | `scu_link` 86.7% and 90% (R62, R64); `scu` 86.7% and 75% (R65) | R62, R65 |
 | Coverage | from RTL freeze | 100% of 503 at the partition; passes at the top | R62 |
-| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.167 ns, PHY links 0.029 to 0.060 ns (R55); `scu` AXI 0.268 ns, partitions 0.227 to 0.569 ns, ring 0.028 ns on the frozen RTL (R53): **open** | own check; attempts R30, R48, R50 |
-| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0 (R55); `scu` 0 of 1,802 trunks on the frozen RTL (R53) | own check, R55, R53 |
-| Scan shift, every chain | passes | 12 of 12 chains in the partition (R55); 68 of 68 at the top on the frozen RTL (R47); the current top has 21 chains of at most 580 flops, not yet flushed (R64) | own check |
+| Port-register clock spread | at most 0.15 ns, slow corner | `scu_link` core side 0.167 ns, PHY links 0.029 to 0.060 ns (R55, R64); `scu` AXI 0.457 ns, partitions 0.309 to 0.570 ns, ring 0.015 ns (R65): **open** | own check; attempts R30, R48, R50 |
+| Manufacturability rule report | zero exceptions | `scu_link` trunks 0, padding 0, free tracks 0 (R55, R64); `scu` trunks 1 of 1,961 (`clk_ring` at its Metal3 port pin), padding 0, free tracks 0 (R65): **open** | own check, R64, R65 |
+| Scan shift, every chain | passes | 70 of 70 chains, the top's 21 with its partitions' (R65) | own check |
 | Four-state reset check | no control output unknown | 36 of 36 outputs known, current RTL | own check |
-| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.070% (R62); `scu` 0.128% on the frozen RTL (R47) | R62, R47 |
-| DRC, LVS | clean | `scu_link` clean, main and extra rules (R62); `scu` clean, main rules, frozen RTL (R47) | R62, R47 |
-| Power, workload | - | `scu_link` 17.29 mW (R62); `scu` 110.4 mW on the frozen RTL (R47) | R62, R47 |
-| Clock slew, typical corner | at most 150 ps | `scu_link` 108 ps (R62); `scu` 104 ps, frozen RTL (R47) | R62, R47 |
+| Static IR drop | 2.0% partition, 1.0% top | `scu_link` 0.070% (R62); `scu` 0.170% (R65) | R62, R65 |
+| DRC, LVS | clean | `scu_link` clean, main and extra rules (R62, R64); `scu` LVS clean and DRC 1 marker (NW.b1 below the descriptor memory), main rules (R65); clean on the frozen RTL (R47) | R64, R65, R47 |
+| Power, workload | - | `scu_link` 17.29 mW (R62); `scu` 114.95 mW (R65) | R62, R65 |
+| Clock slew, typical corner | at most 150 ps | `scu_link` 108 ps (R62); `scu` 136 ps (R65) | R62, R65 |
 
 Closed: the recovery mends with a bench case for each, which fails before
 its mend and passes now (R54; the idle route beside a send move in the
@@ -78,11 +87,16 @@ views (`make views`, integration notes in `doc/integration.rst`) were
 closed; they are to be made again on the current RTL. Open, each with its
 cause in the run records and its row in `signoff/pending`:
 
-- the top's sign-off of the current RTL, and with it the top's own
-  checks, flat timing, port skew and the views. Its layout is routed and
-  its ECO rounds route to 0 markers with clk_core at +0.144 ns and hold
-  at +0.031 ns (R64), but neither its sign-off nor its own checks have
-  finished on it;
+- the top's sign-off of the current RTL: its layout fails `size`
+  (45,229 cells of the top's own against at most 39,000), which only an
+  RTL with the same behaviour in fewer cells can mend, and `drc` at one
+  NW.b1 marker at (3,837.76, 2,148.21) µm, where tie cells of the
+  memory's pins in the row below the descriptor memory bring their NWell
+  within 1.8 µm of the memory's (R65). The views and integration figures
+  wait for both;
+- one clock trunk exception in the top's rule report: `clk_ring` keeps
+  0.96 µm of Metal3 beside its port pin, which lies on Metal3 on the
+  west edge, after all four trunk passes (R64, R65);
 - port-register spread at both levels, after three attempts at each. At
   the top the leaf levelling of R30 (0.18 ns at 3,835 buffers), the tree
   builder's level balancing (R48, no change) and the choice of each clock
