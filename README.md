@@ -30,20 +30,20 @@ current RTL is laid out (R64): with the AXI address channels at the east
 end of the north pin row, next to the descriptor memory, global route has
 no overflow, the detailed route leaves 12 markers and the ECO rounds route
 to 0, with clk_core setup at +0.144 ns and hold at +0.031 ns on
-sign-off's extraction. The top's sign-off on this layout (R65) passes
-timing, LVS, IR drop, the bench and 25 other checks and fails three. In
+sign-off's extraction. The top's sign-off on this layout (R65) passes 28
+checks, timing, LVS, IR drop and the bench among them, and fails three. In
 `size` the top has 45,229 cells of its own against at most 39,000,
 because the route and lane mends added about 7,000 cells to the frozen
 RTL's 38,259. In `drc` one rule breaks (NW.b1, PWell under 1.8 µm between
 the descriptor memory's NWell and a row of tie cells below it). `record`
-compares with the frozen RTL's recorded figures. Of the top's own checks the rule report fails on one clock
-trunk exception (0.96 µm of `clk_ring` on Metal3 beside its port pin) and
-the port-register spread stays the listed miss; flat timing, scan shift,
-utilization and the four-state reset check pass.
-The last finished and signed-off layout of the top is of commit 7f4dbfb
+compares with the frozen RTL's recorded figures. Of the top's own checks
+the rule report fails on one clock trunk exception (0.96 µm of `clk_ring`
+on Metal3 beside its port pin) and the port-register spread stays the
+listed miss; flat timing, scan shift, utilization and the four-state reset
+check pass. The last finished and signed-off layout of the top is of commit 7f4dbfb
 (R47, R53). **The design is not signed off.** Every figure names its
-run; this README stands at commit e8ea22a, its
-figures at runs R64 and R65.
+run; this README stands at commit e8ea22a, its figures at runs R64 and
+R65.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
